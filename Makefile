@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
-.PHONY: synth floorplan global_place place scan cts global_route route final gds views \
+.PHONY: synth floorplan global_place place scan cts global_route route eco final gds views \
         signoff signoff-run ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -150,7 +150,7 @@ route: $(BUILD_DIR)/5_3_antenna.odb
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/4_3_cts_repair.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_3_cts_repair.odb $(FINISH_TCL) flow/clock_tree.tcl \
-	    flow/global_route.tcl flow/picture_congestion.tcl)
+	    flow/route_settings.tcl flow/corner_rc.tcl flow/global_route.tcl flow/picture_congestion.tcl)
 
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route.sha
 	$(GUI) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_global_route.log flow/global_route.tcl
@@ -169,6 +169,18 @@ $(STAMPS)/antenna.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 $(BUILD_DIR)/5_3_antenna.odb: $(STAMPS)/antenna.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_3_antenna.log flow/antenna.tcl
 
+# Timing ECO on the routed database, from its own extraction at the
+# slow and the fast corner
+eco: $(BUILD_DIR)/5_4_eco.odb
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_3_antenna.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_antenna.odb $(FINISH_TCL) flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl)
+
+$(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sha
+	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_extract.slow.log flow/eco_extract.tcl
+	CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_extract.fast.log flow/eco_extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco.log flow/eco.tcl
+
 # ------------------------------------------------------------------
 # Final database, GDS and reports
 # ------------------------------------------------------------------
@@ -177,8 +189,8 @@ final: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).gds \
        $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_antenna.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_antenna.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_4_eco.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
@@ -213,7 +225,7 @@ VIEW = $(OPENROAD) -log $(BUILD_DIR)/logs/view_$(notdir $@).log flow/views.tcl
 views: $(VIEW_FILES)
 
 $(STAMPS)/views.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(STAGE_TCL) flow/finish_settings.tcl flow/views.tcl $(TYP_LIB_FILES))
+	$(call stamp,$(FINAL_DB) $(STAGE_TCL) flow/finish_settings.tcl flow/extract.tcl flow/views.tcl $(TYP_LIB_FILES))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(@D)
@@ -260,7 +272,10 @@ signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_ROOT)/signoff/full; \
 	    echo $$? > $(BUILD_ROOT)/signoff/full.status
 
+# The four-state reset check runs on the hand-off netlist as well as
+# the RTL; the variable reaches the checks as prerequisites of signoff.
 .NOTPARALLEL: signoff
+signoff: FINAL_NETLIST = $(VIEWS_DIR)/$(DESIGN).v
 signoff: signoff-run $(OWN_CHECKS)
 	@test "$$(cat $(BUILD_ROOT)/signoff/full.status)" = 0 || \
 	    { echo "signoff run failed, see $(BUILD_ROOT)/signoff/full"; exit 1; }

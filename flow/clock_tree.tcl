@@ -107,7 +107,10 @@ proc location_clusters {iterms count start} {
 
 # Buffers from one point to another, evenly spaced at most the trunk
 # spacing apart, the first at the start and the last at the end point.
-# Returns the buffers and the net that the last one drives.
+# Returns the buffers and the net that the last one drives. Buffer k is
+# NAME_k and drives net NAME_net_k: an instance and a net of one name
+# make the netlist unreadable to Icarus and the SPEF ambiguous, since a
+# node NAME:n could then be a net's or an instance's.
 proc buffer_line {name input from to} {
     global block dbu trunk_buffer trunk_spacing
     lassign $from x0 y0
@@ -124,7 +127,7 @@ proc buffer_line {name input from to} {
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_$k]
+        set net [odb::dbNet_create $block ${name}_net_$k]
         $net setSigType CLOCK
         [$inst findITerm X] connect $net
         lappend buffers $inst
@@ -194,7 +197,7 @@ proc limit_tree_fanout {root} {
             }]
             insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins $pins \
                 -location [list [mean [lmap entry $group {lindex $entry 1}]] [mean [lmap entry $group {lindex $entry 2}]]] \
-                -buffer_name clk_split -net_name clk_split
+                -buffer_name clk_split -net_name clk_split_net
         }
         puts "cts: [$net getName] split into $groups for [llength $sinks] loads"
     }
@@ -281,7 +284,7 @@ proc delay_head {heads name} {
     }
     insert_buffer -buffer_cell $balance_buffer {*}$net -load_pins $pins \
         -location [list [center $box x] [center $box y]] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
 }
 
 # Insertion delay and skew at the slow corner, by clock and branch

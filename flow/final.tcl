@@ -4,7 +4,7 @@
 
 set build       $::env(BUILD_DIR)
 set final_dir   $::env(FINAL_DIR)
-set stage_input $build/5_3_antenna.odb
+set stage_input $build/5_4_eco.odb
 set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/finish_settings.tcl
@@ -27,6 +27,18 @@ foreach net [$block getNets] {
 }
 if {$shapes} {
     error "final.tcl: $shapes supply shapes on TopMetal2"
+}
+
+# An instance and a net of one name make the netlist unreadable to
+# Icarus and a SPEF node NAME:n ambiguous, so the stage stops on one.
+set clashes {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes]} {
+    error "final.tcl: [llength $clashes] instances share a name with a net, such as [lindex $clashes 0]"
 }
 
 write_db  $final_dir/snowfinch_det.odb

@@ -81,9 +81,30 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set route_end_iteration 64
 
-# The kit's OpenRCX rules: maximum wire RC with the slow cells, minimum
-# with the fast ones and nominal with the typical ones
+# The kit's OpenRCX pattern rules of the flow, at every corner. The
+# kit's max, nom and min rules made with magic were tried first: on the
+# routed database of 532c79c they gave 1,474 nets over 0.3 pF against 12
+# with the pattern rules, most of it coupling (0.22 pF between two nodes
+# of neighbouring 400 um nets), and a slow-corner setup WNS of -14.7 ns.
 set extraction_rules [dict create \
-    slow $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules \
-    typ  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules \
-    fast $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules]
+    slow $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+    typ  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+    fast $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
+
+# The rules are nominal. The slow and fast corners take their
+# capacitance, coupling included, times these factors (about 12% from
+# nominal, as the kit's corners of wire capacitance).
+set extraction_cap_factor [dict create slow 1.12 typ 1.0 fast 0.88]
+
+# ------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------
+
+# Detailed routing of the 532c79c database took some nets around the
+# SRAM strips that global routing had taken across them (1,423 um of
+# wire for u_mf_bank.taps[183], against 450 um of bounding box), so
+# slack and capacitance are repaired again on extracted parasitics.
+set eco_slew_margin    10
+set eco_cap_margin     10
+set eco_setup_margin   0.05
+set eco_hold_margin    0.05

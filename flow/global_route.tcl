@@ -33,9 +33,15 @@ foreach name {Metal2 Metal3 Metal4 Metal5} {
     }
 }
 
+source flow/route_settings.tcl
+source flow/corner_rc.tcl
+source_corner_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
     -clock $clock_layer_min-$clock_layer_max
-set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max]
+foreach corner {slow fast} {
+    set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max] -corner $corner
+}
 dict for {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -85,7 +91,7 @@ if {[ord::openroad_gui_compiled]} {
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_unrepaired
 
-repair_design -verbose
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -154,6 +154,45 @@ set chains [lmap chain $chains {
     set stitched
 }]
 
+# A chain ends on a flop with a reset, so that scan_out is known while
+# a reset is asserted. Flops without one (the SRAM read-data registers)
+# have RESET_B on a tie cell; the last flop with a reset that is no
+# synchroniser stage moves to the end of its chain.
+proc has_reset {inst} {
+    if {[$inst findITerm RESET_B] eq "NULL"} {
+        return 0
+    }
+    set net [net_of $inst RESET_B]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set chains [lmap chain $chains {
+    set end [expr {[llength $chain] - 1}]
+    while {$end >= 0} {
+        set inst [lindex $chain $end]
+        if {[has_reset $inst] && $inst ni $first_stages && ![dict exists $first_stage [$inst getName]]} {
+            break
+        }
+        incr end -1
+    }
+    if {$end < 0} {
+        error "scan.tcl: a chain has no flop with a reset to end on"
+    }
+    if {$end < [llength $chain] - 1} {
+        puts "scan: [[lindex $chain $end] getName] moved from position $end to the end of its chain"
+        set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+    }
+    set chain
+}]
+
 # ------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------
@@ -220,6 +259,9 @@ foreach chain $chains {
     set last [lindex $chain end]
     if {$last in $first_stages} {
         error "scan.tcl: chain ends on synchroniser stage [$last getName]"
+    }
+    if {![has_reset $last]} {
+        error "scan.tcl: chain ends on [$last getName], which has no reset"
     }
 }
 

@@ -30,9 +30,9 @@ switch $view {
 
     spef {
         set corner $::env(CORNER)
+        source flow/extract.tcl
         read_db $final_dir/$design.odb
-        extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-        write_spef $views/${design}_$corner.spef
+        extract_corner $corner $views/${design}_$corner.spef
     }
 
     liberty {

@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------
+# eco.tcl   slack, slew and capacitance repair on the routed database
+# ------------------------------------------------------------------
+#
+# Starts from the routed and antenna-clean database with the parasitics
+# that eco_extract.tcl wrote from it, repairs, routes the touched nets
+# again, and repeats the antenna rounds of antenna.tcl.
+
+set build       $::env(BUILD_DIR)
+set stage_input $build/5_3_antenna.odb
+set ::clock_tree_built 1
+source flow/settings.tcl
+source flow/finish_settings.tcl
+source flow/open.tcl
+source flow/report.tcl
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+    -clock $clock_layer_min-$clock_layer_max
+set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max]
+dict for {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------
+# Before: extracted timing, and each net's pins and each cell's place
+# ------------------------------------------------------------------
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_antenna_$corner.spef
+}
+report_stage 5_4_eco_before
+
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+}
+
+proc snapshot {} {
+    global block
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return [list $cells $nets]
+}
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+
+# scan_en free, as at the tree and at global routing, for hold on the
+# shift paths
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Wires of every net whose pins changed, moved or were resized
+# ------------------------------------------------------------------
+
+lassign [snapshot] cells_after nets_after
+set touched_cells [dict create]
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+        dict set touched_cells $name 1
+    }
+}
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched_cells] cells new, moved or resized; wires of $destroyed nets removed"
+
+global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_congestion.rpt
+
+# ------------------------------------------------------------------
+# Route, antennas, fill
+# ------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+detailed_route -droute_end_iter $route_end_iteration \
+    -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
+
+for {set round 1} {$round <= $antenna_iterations} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -droute_end_iter $route_end_iteration \
+        -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/reports/5_4_eco_antennas.rpt
+
+if {![design_is_routed]} {
+    error "eco.tcl: nets are left unrouted"
+}
+global_connect
+write_db $build/5_4_eco.odb

@@ -174,7 +174,7 @@ $(BUILD_DIR)/5_3_antenna.odb: $(STAMPS)/antenna.sha
 eco: $(BUILD_DIR)/5_4_eco.odb
 
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_3_antenna.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_antenna.odb $(FINISH_TCL) flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl)
+	$(call stamp,$(BUILD_DIR)/5_3_antenna.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco_chains.tcl flow/eco.tcl)
 
 $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sha
 	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_extract.slow.log flow/eco_extract.tcl

@@ -14,9 +14,13 @@ source flow/finish_settings.tcl
 source flow/open.tcl
 source flow/report.tcl
 
+source flow/corner_rc.tcl
+source_corner_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
     -clock $clock_layer_min-$clock_layer_max
-set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max]
+foreach corner {slow fast} {
+    set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max] -corner $corner
+}
 dict for {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -25,6 +29,16 @@ dict for {layer adjustment} $route_adjustment {
 # Before: extracted timing, and each net's pins and each cell's place
 # ------------------------------------------------------------------
 
+# Global routes first, so that a net that the repair adds or changes is
+# timed on its global route. With the SPEF alone the repair timed such
+# nets by wire load models: the first ECO on the 532c79c database put a
+# buf_1 on a 0.21 pF net that it saw as short, and the extracted WNS
+# came out at -0.880 ns where the repair had reached +0.030 ns. The
+# extracted parasitics then replace the estimates of every routed net.
+remove_fillers
+global_route
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_antenna_$corner.spef
 }
@@ -52,14 +66,19 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-remove_fillers
 lassign [snapshot] cells_before nets_before
 
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
-global_route -start_incremental
+# Chains of rebuffer cells (eco_chains.tcl) go first.
+source flow/eco_chains.tcl
+set chained [rebuffer_chains]
+puts "eco: [llength $chained] rebuffer cells in chains of three or more removed"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 

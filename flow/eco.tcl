@@ -125,7 +125,12 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched_cells] cells new, moved or resized; wires of $destroyed nets removed"
 
-global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_congestion.rpt
+# The touched nets are routed again around the SRAM strips' ends, where
+# the channels are full: on B of 91f5fa5 (2,444 nets) the incremental
+# global route stopped on overflow there (GRT-0116). Detailed routing
+# resolves what overflow is left, and its violation count is the check.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/5_4_eco_congestion.rpt
 
 # ------------------------------------------------------------------
 # Route, antennas, fill

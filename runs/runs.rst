@@ -9,6 +9,11 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+91f5fa5    ECO on B, failed     -1.663    -47.6        n/a       GRT-0116  n/a    n/a         First routed pass
+996b62f    antenna repair (B)   -2.107    -153.2       -0.131    0         0      1,707,799   First routed pass
+996b62f    global route (B)     -1.199    -891.2       +0.174    0         n/a    1,707,701   First routed pass
+996b62f    ECO on A, sign-off   -0.880    -104.2       met       n/a       0      1,729,744   First routed pass
+532c79c    sign-off run (A)     -1.702    -52.5        -0.084    0         0      1,725,990   First routed pass
 953aed9    clock tree repair    -0.254    -0.668       +0.056    n/a       n/a    1,694,165   Revision 3
 953aed9    timing repair        -0.258    -4.016       +0.001    n/a       n/a    1,605,160   Revision 3
 64a58aa    detailed placement   -1.927    -97.3        -0.565    n/a       n/a    1,596,570   Revision 3
@@ -24,7 +29,13 @@ snapshot   detailed placement   -6.431    -3621.1      -0.539    n/a       n/a  
 snapshot   global placement     -6.347    -3514.7      -0.540    n/a       n/a    2,801,000   Trial placement
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 
-Area is the standard-cell area; the SRAMs add 869,143 um2. The run at
+Area is the standard-cell area; the SRAMs add 869,143 um2. A and B are the
+databases of run record "First routed pass": A the routed 532c79c database
+at the outline of growth 1.35, B the rebuild at the freeze outline. The
+sign-off rows give ``signoff run``'s figures (hold is the worst over the
+corners), the antenna-repair row of B the flow's own extraction before its
+ECO, the failed ECO row the repair's own estimate where it stopped, and the
+DRC column the router's count. The run at
 global route of 532c79c used the outline of that commit (growth allowance
 1.35, 48.2% utilisation); the later runs use the allowance of 1.18.
 "snapshot" is the RTL as it stood at 19:46 on the first day, before the
@@ -33,6 +44,8 @@ to the record's figures in mm2. The synthesis area is the flow's total less the 
 which the floorplan removes. The model's revision of the phase reference is
 recorded in "Run record: look-ahead of the phase reference".
 
+The clean-clone CI run of commit 91f5fa5 (``.ci/run`` with an empty HOME
+and THREADS=4, beside two flow runs) passed all six checks in 46 minutes.
 The clean-clone CI run of commit 07a92bb (``.ci/run`` with an empty HOME)
 passed all six checks of ``make ci`` in 39 minutes, and its global placement
 passed the flow and floorplan checks.

@@ -1,0 +1,155 @@
+=====================================================
+Run record: first routed pass and first sign-off runs
+=====================================================
+
+Two databases were taken past detailed routing. Figures are at the slow
+corner in func mode unless a line says otherwise.
+
+A. The routed database of 532c79c, whose RTL equals the frozen RTL, built
+   by the flow of 07a92bb and f96849d with the outline of growth allowance
+   1.35 (core 5,380,456 um2, 48.2% utilisation). Its clock-tree stage had
+   named 37 buffers like their nets; for the runs below those nets were
+   renamed with a ``_net`` suffix in a scratch session (no cell, wire or
+   connection changed). The flow now names them apart (996b62f).
+B. The rebuild of 996b62f and 91f5fa5 from synthesis, with the outline of
+   the RTL freeze (growth allowance 1.18, 52% utilisation).
+
+1. Database A through every check
+=================================
+
+Stages of the flow (its own reports):
+
+====================  ========  =========  ========  ========  ==========
+Stage                 WNS (ns)  TNS (ns)   Hold      Overflow  Time
+====================  ========  =========  ========  ========  ==========
+clock tree            n/a       n/a        n/a       n/a       2.202 ns insertion, 0.285 ns skew
+clock-tree repair     -0.029    -0.102     +0.067    n/a
+global route          -0.510    -25.11     +0.070    0
+detailed route        n/a       n/a        n/a       0 DRC     62 min, 6 threads
+antenna repair        n/a       n/a        n/a       0 DRC     16 nets, 25 diodes, then 1; 0 left
+====================  ========  =========  ========  ========  ==========
+
+The GDS was streamed from its final database and ``signoff run
+signoff/snowfinch_det.toml`` ran with every check on 6 threads in
+1 h 56 min, drc taking most of it. Result by check:
+
+- Passed: design, bench, coverage, mutants, constrained, exceptions, sdc,
+  goals; structure, equiv, rtl, crossings, placement, grid, antenna,
+  parasitics, corners, routing, macros, power, gatesim, lvs and drc
+  passed every item of their own and failed only on the pending list,
+  whose rows for them still said that no routed database existed.
+- size: 104,120 logic cells against 99,000.
+- slack: setup -1.702 ns, 230 of 13,096 endpoints, 52.5 ns in all; hold
+  -0.084 ns (func, slow and fast), -0.066 ns (shift, fast), all at SRAM
+  address and data inputs or one scan path.
+- electrical: 10 pins over the slew limit (worst 3.615 ns against
+  2.507 ns at u_mf_bank.taps[135] D) and 32 over the capacitance limit
+  (worst 361.5 fF against 300 fF at u_mf_bank.taps[189] Q), SRAM data
+  outputs over their 64 fF at the typical and fast corners.
+- clocks: one clock pin over 150 ps of slew at the typical corner,
+  222.8 ps at burst_buf1.rd_data[19] CLK.
+- ir: VSS drop 2.82% (33.8 mV) against 2%; VDD 0.87%.
+- record: no row in runs/signoff.csv.
+
+The worst path (``paths_full_run.txt``) starts at a filter-bank tap
+register whose Q net is 1,423 um long for a 450 um box: the router took
+it from the south side of the burst SRAM strip round the strip's east end
+(x = 886 um) and back. No vertical layer crosses an SRAM: Metal2 to
+Metal4 are its obstructions, and Metal5 runs horizontally. Global
+routing's guides for the net take the same way round, so the detour was
+planned; the flow's estimates timed it with the platform's nominal wire
+capacitance, while sign-off extracts the slow corner at 1.12 times
+nominal.
+
+The IR hot spot is one VSS rail, the Metal1 rail at y = 223.02 um just
+above the halo of the four metric SRAMs along the south edge. Its
+voltage rises evenly from x = 900 um to the east edge: along the SRAM
+row it has no via to TopMetal1, and it is fed from its west end alone.
+The SRAM grid's halo (20 um) ends 0.1 um under that rail, so the core
+grid puts no via on it. Not yet changed in the flow.
+
+The flow's own views of database A had been extracted with the kit's
+max, nom and min rules made with magic. On this database they gave
+1,474 nets over 0.3 pF (12 with the pattern rules) and a slow-corner WNS
+of -14.7 ns, most of it coupling. The views now use the pattern rules
+with the corners' capacitance factors, which sign-off's note names.
+
+2. Timing ECO on database A
+===========================
+
+The ECO stage of 996b62f (``flow/eco.tcl``) read database A's own
+extraction (within 1 ps of sign-off's WNS on this database), repaired
+slew, capacitance, setup and hold, and routed the touched nets again with
+antenna rounds: 838 cells new, moved or resized, 1,452 nets rerouted,
+0 DRC and 0 antenna violations at the end, 74 min on 6 threads with both extractions.
+
+``signoff run --only`` with the layout, logic and timing checks (all but
+drc, bench, coverage and mutants, which the ECO does not touch) then gave
+on the ECO's final database:
+
+- slack: setup -0.880 ns, 345 endpoints, 104.2 ns in all; every hold
+  item passed.
+- electrical: 7 slew and 15 capacitance pins over at the slow corner.
+
+The repair timed the nets that it added or changed by wire load models,
+since OpenROAD had only the SPEF: it reported +0.030 ns, and a buf_1
+that it put on a 0.21 pF net (fanout66287) became the new worst path
+(``paths_eco.txt``). The ECO of 91f5fa5 routes globally first and reads
+the SPEF over the global-route estimates, so that such nets are timed on
+their routes; and it removes chains of three or more rebuffer cells
+within 100 um (200 cells on database B), which had cost 0.7 ns on the
+worst path of B at global route.
+
+The project's own checks ran on the ECO's final database, its GDS and
+its hand-off netlist (``make -f scripts/checks.mk``, with the chain report
+of database A's scan stage):
+
+- check-scan passed: every chain of 6,341 flops (15 on core_clk of 373 to
+  375 flops, one on ring_clk of 740) shifted 256 bits back in order, with
+  runs of 64 zeros and ones through the reset synchroniser stages.
+- check-topmetal2 passed: no shape on TopMetal2 or TopVia2 in the GDS,
+  nothing on TopMetal2 in the database.
+- check-clock-tree failed by 7 ps: core_clk insertion 2.639 ns (at most
+  3.0) and skew 0.607 ns (at most 0.6) at the slow corner, in both modes;
+  ring_clk 1.059 ns and 0.151 ns. No clock-tree pin was over the SDC's
+  slew limit.
+- check-reset failed on the netlist: scan_out[7] to scan_out[13] were
+  unknown after every reset, since database A's scan stage ended those
+  chains on SRAM read-data flops, which have no reset. The RTL passed
+  (14 resets, 0 unknown samples). The scan stage of 996b62f moves a flop
+  with a reset to the end of each such chain.
+
+3. Database B
+=============
+
+========================  ========  ==========  ========  ========  ==========
+Stage                     WNS (ns)  TNS (ns)    Hold      Overflow  Note
+========================  ========  ==========  ========  ========  ==========
+detailed placement        -0.258    -4.016      +0.001    n/a       50.3% utilisation
+clock-tree repair         -0.254    -0.691      +0.056    n/a       2.286 ns insertion, 0.405 ns skew
+global route, unrepaired  -2.358    -1141.7     -0.157    0
+global route              -1.199    -891.2      +0.174    0         52.4% utilisation
+detailed route            n/a       n/a         n/a       0 DRC     40 min, 8 threads
+========================  ========  ==========  ========  ========  ==========
+
+Antenna repair of B found 11 nets, and the rerouting ended with 0
+violations. B's own extraction then read setup WNS -2.107 ns (TNS
+-153.2 ns) and hold -0.053 ns (slow) and -0.131 ns (fast).
+
+The ECO of 91f5fa5 on B removed 200 rebuffer cells in chains, after which
+the repair's start read -3.464 ns on its estimates, and setup repair
+reached -1.663 ns (estimated on global routes for the 2,801 cells that it
+added, moved or resized). The incremental global route of the 2,444
+touched nets then stopped on overflow (GRT-0116), and the stage failed.
+The ECO of 6d8495f lets that global route leave overflow to detailed
+routing.
+
+Global routing of B timed the slow corner at 1.12 times the nominal
+capacitance, and so read 0.7 ns worse than A did at the same stage. Its
+repair stopped at -1.199 ns. The congestion map
+(``congestion_996b62f.png``) is densest in the channel east of the burst
+SRAM strip, where the detours of section 1 pass. Seven scan chains had
+their last flop moved, so that every chain ends on a flop with a reset.
+
+Pictures: ``placement_996b62f.png`` (B placed), ``congestion_996b62f.png``
+(B at global route) and ``routed_532c79c_eco.png`` (A after the ECO).

@@ -133,27 +133,19 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_4_eco_congestion.rpt
 
 # ------------------------------------------------------------------
-# Route, antennas, fill
+# Antennas, fill, route
 # ------------------------------------------------------------------
 
+# Antennas are repaired on the global routes, ahead of detailed routing:
+# with the overflow left above, detailed routing refuses the guides of a
+# second round (DRT-0352, on B of 6d8495f after 26 diodes), so there is
+# one detailed route, and what antennas it leaves are reported.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 detailed_route -droute_end_iter $route_end_iteration \
     -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
-
-for {set round 1} {$round <= $antenna_iterations} {incr round} {
-    if {![check_antennas]} {
-        break
-    }
-    remove_fillers
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route -droute_end_iter $route_end_iteration \
-        -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
-}
 check_antennas -report_file $build/reports/5_4_eco_antennas.rpt
 
 if {![design_is_routed]} {

@@ -133,14 +133,15 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_4_eco_congestion.rpt
 
 # ------------------------------------------------------------------
-# Antennas, fill, route
+# Fill, route, antennas
 # ------------------------------------------------------------------
 
-# Antennas are repaired on the global routes, ahead of detailed routing:
-# with the overflow left above, detailed routing refuses the guides of a
-# second round (DRT-0352, on B of 6d8495f after 26 diodes), so there is
-# one detailed route, and what antennas it leaves are reported.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# One detailed route, and the antennas that it leaves are reported, not
+# repaired. With the overflow left above, detailed routing refused the
+# guides after any antenna repair: after a round that put 26 diodes
+# behind the routed nets (DRT-0352, on B of 6d8495f), and after a repair
+# on the global routes ahead of it (B of fec28e9). On B of 6d8495f this
+# single detailed route ended with 0 violations and 15 antenna nets.
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -9,6 +9,8 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+fec28e9    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  n/a    n/a         First routed pass
+6d8495f    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  0      n/a         First routed pass
 91f5fa5    ECO on B, failed     -1.663    -47.6        n/a       GRT-0116  n/a    n/a         First routed pass
 996b62f    antenna repair (B)   -2.107    -153.2       -0.131    0         0      1,707,799   First routed pass
 996b62f    global route (B)     -1.199    -891.2       +0.174    0         n/a    1,707,701   First routed pass

@@ -142,7 +142,18 @@ reached -1.663 ns (estimated on global routes for the 2,801 cells that it
 added, moved or resized). The incremental global route of the 2,444
 touched nets then stopped on overflow (GRT-0116), and the stage failed.
 The ECO of 6d8495f lets that global route leave overflow to detailed
-routing.
+routing. Run again, its repair came to the same -1.663 ns, and detailed
+routing of the touched nets ended with 0 violations after 9,124, 1,874,
+1,720 and 15 in its first passes. Its antenna round then found 15 nets
+and put 26 diodes, and the second detailed route stopped on the
+congested guides (DRT-0352). The ECO of fec28e9 repaired antennas on the
+global routes ahead of a single detailed route (10 nets, 22 diodes), and
+detailed routing then refused those guides at once (DRT-0352). The ECO
+of 87542a0 keeps the one detailed route that ended clean on 6d8495f and
+reports the antennas that it leaves, without repair; its run on B had not
+ended when this record was written, so B has no final database, GDS or
+sign-off run yet, and ``make signoff`` has not yet been seen to pass its
+ECO stage.
 
 Global routing of B timed the slow corner at 1.12 times the nominal
 capacitance, and so read 0.7 ns worse than A did at the same stage. Its

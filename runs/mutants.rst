@@ -27,6 +27,39 @@ Number  Location                        Reason
                                         its zero start state (from reading the RTL, not proved).
 ======  ==============================  ==============================================================
 
-Survivor 12 needs a vector in which that one term reaches -169 or below,
-and survivor 20 a check in the scan flush simulation that the memories keep
-their contents through shift. Neither is written yet.
+Survivor 12 now has a test. Bit 2 matters in that compare only where the
+term is exactly -169 (at -170 the clamp gives the same value), and the term
+feeds a candidate only when the survivor of state 0 or 2 came from state 3.
+A search over noise-free full-scale bursts on the ``strong_k1`` set found
+one of 128 symbols in which the term reaches -169 at symbol 6 and the LLRs
+change, and ``+test=scaling`` decodes it as its sixth burst. The generator
+asserts that the term still reaches -169 in it.
+
+The mutant was applied by hand to a copy of the RTL, to that one generate
+instance of the forward recursion, and the bench was built with Verilator as
+the sign-off bench is. The table gives the outcomes.
+
+===================  ================  ============================================
+RTL                  Vectors           ``+test=scaling``
+===================  ================  ============================================
+mutant 12            before the burst  BENCH PASS
+mutant 12            with the burst    BENCH FAIL at LLR word 10 of burst 5
+                                       (got data 02f, expected 030)
+unchanged            with the burst    BENCH PASS, and all 12 runs pass in
+                                       ``signoff run --only bench``
+===================  ================  ============================================
+
+The other 11 runs pass on the mutant, so the new burst alone catches it.
+The mutation run (``signoff run --only mutants``, 3 threads, 738 s) on
+eb74d79 with the new vectors then reported mutant 12 as caught by
+``+test=scaling``. The figures are given below.
+
+========================  =====================  ==========  ==========================
+Draw                      Caught                 Equivalent  Survivors
+========================  =====================  ==========  ==========================
+whole design              27 of 30 (90%)         3           17, 20, 21
+control logic             19 of 20 (95%)         2           103 (100 set aside)
+========================  =====================  ==========  ==========================
+
+Survivor 20 needs a check in the scan flush simulation that the memories
+keep their contents through shift. It is not written yet.

@@ -102,6 +102,18 @@ def clamp_hits(words, cfg):
     return llrs, hits
 
 
+def product_terms(words, cfg, reference, symbol):
+    """Real parts of one forward product term over a burst, before the clamp."""
+    _, trace = detector.detect(words, cfg, trace=True)
+    half = 1 << (detector.PRODUCT_SHIFT - 1)
+    values = []
+    for step in trace["forward"]:
+        factor_a = detector.factor(step["y"][symbol])
+        part = detector.conj_product(factor_a, step["slices"][reference])[0]
+        values.append((part + half) >> detector.PRODUCT_SHIFT)
+    return values
+
+
 CLAMP_KEYS = [(recursion, term) for recursion in ("forward", "backward")
               for term in ("bx+", "bx-", "bu+", "bu-")]
 
@@ -448,6 +460,17 @@ def make_scaling():
     run.burst(run.random_symbols(128), "strong_k3", FULL_SCALE, None)
     run.burst([1] * 96, "strong_k3", FULL_SCALE, None)
     run.burst(run.random_symbols(128), "strong_k1", FULL_SCALE, None)
+
+    # This burst has its own seed, found by a search. In it the real part of
+    # the forward product term of symbol 0 against reference 3 reaches -169,
+    # the one value at which bit 2 decides the clamp compare, and the LLRs
+    # change if that term is clamped to -170 instead.
+    source = np.random.default_rng(1044)
+    symbols = cpm.random_symbols(128, source)
+    words = cpm.burst(symbols, FULL_SCALE, float(source.uniform(0, 2 * np.pi)))
+    assert -169 in product_terms(words, CONFIGS["strong_k1"], 3, 0), "term of symbol 0, reference 3"
+    run.burst(symbols, "strong_k1", words=words)
+
     for index, key in enumerate(CLAMP_KEYS):
         run.info[1 + index] = run.clamps[key]
     return run

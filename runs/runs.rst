@@ -9,6 +9,7 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+87542a0    ECO on B, sign-off   -2.873    -33.8        -0.040    n/a       0      1,716,901   First routed pass
 fec28e9    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  n/a    n/a         First routed pass
 6d8495f    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  0      n/a         First routed pass
 91f5fa5    ECO on B, failed     -1.663    -47.6        n/a       GRT-0116  n/a    n/a         First routed pass

@@ -150,10 +150,34 @@ congested guides (DRT-0352). The ECO of fec28e9 repaired antennas on the
 global routes ahead of a single detailed route (10 nets, 22 diodes), and
 detailed routing then refused those guides at once (DRT-0352). The ECO
 of 87542a0 keeps the one detailed route that ended clean on 6d8495f and
-reports the antennas that it leaves, without repair; its run on B had not
-ended when this record was written, so B has no final database, GDS or
-sign-off run yet, and ``make signoff`` has not yet been seen to pass its
-ECO stage.
+reports the antennas that it leaves, without repair. On B it ended with
+0 DRC and 15 antenna nets, all scan-input nets on Metal3, in 44 min on
+12 threads.
+
+B's final database, GDS and views were then built (``make gds``,
+``make final views``) and ``signoff run --record`` started on them with
+every check. The flow's own final report and sign-off agree to the
+picosecond:
+
+====================  ============  ============
+Figure                B before ECO  B after ECO
+====================  ============  ============
+Setup WNS (ns)        -2.107        -2.873
+Setup TNS (ns)        -153.2        -33.8
+Failing endpoints     n/a           121
+Hold WNS, fast (ns)   -0.131        -0.040
+Antenna nets          0             15
+====================  ============  ============
+
+The ECO cut TNS to a fifth and made WNS worse. On the worst path
+(``paths_b_87542a0.txt``) its setup repair strung 17 rebuffer buf_1 cells
+in series along one net, 2.7 ns of the path, where it had estimated
+-1.663 ns in all. The chain lies along a net that runs round the burst
+SRAM strip, so the ECO's chain removal (which keeps chains over 100 um)
+would not have taken it. Repair along such nets needs stronger buffers
+than buf_1 or a placement that keeps each filter-bank tap beside its
+loads.
+
 
 Global routing of B timed the slow corner at 1.12 times the nominal
 capacitance, and so read 0.7 ns worse than A did at the same stage. Its
@@ -163,4 +187,5 @@ SRAM strip, where the detours of section 1 pass. Seven scan chains had
 their last flop moved, so that every chain ends on a flop with a reset.
 
 Pictures: ``placement_996b62f.png`` (B placed), ``congestion_996b62f.png``
-(B at global route) and ``routed_532c79c_eco.png`` (A after the ECO).
+(B at global route), ``routed_532c79c_eco.png`` (A after the ECO) and
+``routed_b_87542a0.png`` (B after the ECO).

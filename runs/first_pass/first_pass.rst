@@ -186,6 +186,29 @@ repair stopped at -1.199 ns. The congestion map
 SRAM strip, where the detours of section 1 pass. Seven scan chains had
 their last flop moved, so that every chain ends on a flop with a reset.
 
+The whole run on B gave these results by the time of writing. Passed:
+lock, design, structure, bench, equiv, crossings, placement, coverage,
+grid, parasitics, corners, constrained, exceptions, sdc, power, routing,
+macros, gatesim and mutants. Open: size, slack and electrical as above,
+antenna (15 scan-input nets on Metal3, worst ratio 1028.6 against 200),
+clocks (3 clock pins over 150 ps at the typical corner, worst 496.7 ps at
+u_smp_in.fill_carrier[2]) and ir (VSS 4.99%, 59.9 mV, at the west edge
+beside the burst SRAM strip). lvs, rtl, drc and record had not ended.
+
+The project's own checks on B's final database, GDS and hand-off
+netlist:
+
+- check-scan passed (16 chains, 6,341 flops, 256 bits a chain).
+- check-topmetal2 passed.
+- check-clock-tree failed: core_clk insertion 2.833 ns and skew 0.834 ns
+  at the slow corner, from the SRAM read-data flops (1.999 ns) to
+  u_burst_ctrl (2.833 ns); ring_clk 0.986 ns and 0.175 ns.
+- check-reset failed on the netlist: no output was unknown after any
+  reset, but scan_out[0] to scan_out[13] became unknown later in
+  operation (first at 1,563 ns, after ring_rst_n alone), since the chains
+  now end on datapath flops, which take unknown data from the SRAM models.
+  The RTL passed.
+
 Pictures: ``placement_996b62f.png`` (B placed), ``congestion_996b62f.png``
 (B at global route), ``routed_532c79c_eco.png`` (A after the ECO) and
 ``routed_b_87542a0.png`` (B after the ECO).

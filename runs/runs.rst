@@ -48,7 +48,7 @@ which the floorplan removes. The model's revision of the phase reference is
 recorded in "Run record: look-ahead of the phase reference".
 
 The clean-clone CI run of commit f193d84, with the new scaling burst, passed
-all six checks (THREADS=3, beside the sign-off run of B).
+all six checks in 39 minutes (THREADS=3, beside the sign-off run of B).
 The clean-clone CI run of commit 91f5fa5 (``.ci/run`` with an empty HOME
 and THREADS=4, beside two flow runs) passed all six checks in 46 minutes.
 The clean-clone CI run of commit 07a92bb (``.ci/run`` with an empty HOME)

@@ -189,11 +189,13 @@ their last flop moved, so that every chain ends on a flop with a reset.
 The whole run on B gave these results by the time of writing. Passed:
 lock, design, structure, bench, equiv, crossings, placement, coverage,
 grid, parasitics, corners, constrained, exceptions, sdc, power, routing,
-macros, gatesim, mutants and lvs. Open: size, slack and electrical as above,
+macros, gatesim, mutants, lvs and rtl (264 of 20,834 compare points
+by 20,000 random cycles rather than proof). Open: size, slack and electrical as above,
 antenna (15 scan-input nets on Metal3, worst ratio 1028.6 against 200),
 clocks (3 clock pins over 150 ps at the typical corner, worst 496.7 ps at
 u_smp_in.fill_carrier[2]) and ir (VSS 4.99%, 59.9 mV, at the west edge
-beside the burst SRAM strip). rtl, drc and record had not ended.
+beside the burst SRAM strip). drc and record had not ended; drc took
+1 h 56 min of the whole run on A.
 
 The project's own checks on B's final database, GDS and hand-off
 netlist:

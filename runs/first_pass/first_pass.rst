@@ -194,8 +194,8 @@ by 20,000 random cycles rather than proof). Open: size, slack and electrical as 
 antenna (15 scan-input nets on Metal3, worst ratio 1028.6 against 200),
 clocks (3 clock pins over 150 ps at the typical corner, worst 496.7 ps at
 u_smp_in.fill_carrier[2]) and ir (VSS 4.99%, 59.9 mV, at the west edge
-beside the burst SRAM strip). drc and record had not ended; drc took
-1 h 56 min of the whole run on A.
+beside the burst SRAM strip). drc and record had not ended; the
+whole run on A took 1 h 56 min, most of it in drc.
 
 The project's own checks on B's final database, GDS and hand-off
 netlist:

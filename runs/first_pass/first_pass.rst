@@ -194,8 +194,14 @@ by 20,000 random cycles rather than proof). Open: size, slack and electrical as 
 antenna (15 scan-input nets on Metal3, worst ratio 1028.6 against 200),
 clocks (3 clock pins over 150 ps at the typical corner, worst 496.7 ps at
 u_smp_in.fill_carrier[2]) and ir (VSS 4.99%, 59.9 mV, at the west edge
-beside the burst SRAM strip). drc and record had not ended; the
-whole run on A took 1 h 56 min, most of it in drc.
+beside the burst SRAM strip). The first whole run on B was stopped with
+the session before drc ended. A second whole run with ``--record`` on
+the same final database and GDS (6 threads) ended after 5,521 s: drc
+passed every item, and every other result was as above. It wrote
+``runs/signoff.csv``; its only failure outside the pending list was the
+pending row for the record itself, which nothing failed under any more
+and which was then removed. Its verdict was therefore SIGNOFF FAIL, and
+with that row gone the same results stand as SIGNOFF OPEN.
 
 The project's own checks on B's final database, GDS and hand-off
 netlist:

@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
-.PHONY: synth floorplan global_place place scan cts global_route route eco final gds views \
+.PHONY: synth floorplan global_place place scan cts global_route route eco edit final gds views \
         signoff signoff-run ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -181,6 +181,18 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sha
 	CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_extract.fast.log flow/eco_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco.log flow/eco.tcl
 
+# Edits that repair does not make (clock pins, scan outputs, SRAM
+# outputs, antenna diodes), from the ECO's own extraction at the slow
+# corner
+edit: $(BUILD_DIR)/5_5_edit.odb
+
+$(STAMPS)/edit.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_4_eco.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/edit_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/edit_fixes.tcl flow/eco_edit.tcl)
+
+$(BUILD_DIR)/5_5_edit.odb: $(STAMPS)/edit.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit_extract.slow.log flow/edit_extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit.log flow/eco_edit.tcl
+
 # ------------------------------------------------------------------
 # Final database, GDS and reports
 # ------------------------------------------------------------------
@@ -189,8 +201,8 @@ final: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).gds \
        $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_4_eco.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_5_edit.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)

@@ -1,0 +1,281 @@
+# ------------------------------------------------------------------
+# edit_fixes.tcl   edits on the ECO's database that repair does not make
+# ------------------------------------------------------------------
+#
+# Procedures for eco_edit.tcl, with the settings of edit_settings.tcl.
+# Each works on the open database through odb and reports what it
+# changed.
+
+proc eco_slow_scene {} {
+    return [sta::find_scene slow]
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_clock_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# A clock sink: the clock pin of a register or an SRAM. Clock buffers,
+# the tree's dummy loads (inverters) and clock gates are no sinks.
+proc is_clock_sink {iterm} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_* $master]} {
+        return [string equal [[$iterm getMTerm] getName] A_CLK]
+    }
+    return [expr {[string match sg13g2_*df* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Clock sinks with slow slew over the limit, on nets that also drive
+# clock buffers, go to the nearest such buffer's output net that has
+# room under the fanout limit. The buffer is driven by the same net and
+# does not invert, so each sink keeps its clock and gate.
+proc move_far_clock_pins {slew_limit fanout_limit} {
+    global block dbu
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks {}
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend children [list $inst $out]
+                }
+            } elseif {[is_clock_sink $iterm]} {
+                lappend sinks $iterm
+            }
+        }
+        if {![llength $sinks] || ![llength $children]} {
+            continue
+        }
+        foreach iterm $sinks {
+            set slew [get_property [iterm_sta_pin $iterm] slew_max]
+            if {$slew <= $slew_limit} {
+                continue
+            }
+            lassign [iterm_centre $iterm] x y
+            set best ""
+            set best_distance 1e12
+            foreach child $children {
+                lassign $child inst out
+                set fanout [llength [lmap it [$out getITerms] {expr {[$it getIoType] eq "INPUT" ? $it : [continue]}}]]
+                if {$fanout >= $fanout_limit} {
+                    continue
+                }
+                lassign [$inst getLocation] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$distance < $best_distance} {
+                    set best $out
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts "eco: clock pin [[$iterm getInst] getName] (slew [format %.3f $slew] ns) has no buffer with room"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "eco: clock pin %s (slew %.3f ns) moved from %s to %s, %.0f um away" \
+                [[$iterm getInst] getName] $slew [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        }
+    }
+    return $moved
+}
+
+# SRAM output nets over the capacitance limit get a buffer beside the
+# pin, on the side of the SRAM that faces its loads (the pin edge). The
+# buffer is made through the database: insert_buffer with a location
+# stopped in the detailed placer (SIGFPE in pointOffMacro) inside the
+# ECO's session. The next detailed placement makes its place legal.
+proc buffer_sram_outputs {cap_limit buffer_cell halo} {
+    global block dbu
+    set scene [eco_slow_scene]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set ymid [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set sta_net [get_nets [$net getName]]
+            set cap [sta::Net_capacitance $sta_net $scene max]
+            # Net_capacitance is in farads
+            if {$cap <= $cap_limit * 1e-12} {
+                continue
+            }
+            lassign [iterm_centre $iterm] x y
+            # Just outside the halo, beyond the pin's edge
+            set offset [expr {int(($halo + 2.0) * $dbu)}]
+            if {$y < $ymid} {
+                set y [expr {[$box yMin] - $offset - [$master getHeight]}]
+            } else {
+                set y [expr {[$box yMax] + $offset}]
+            }
+            set name "eco_sram_out_[incr inserted]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set pin_net [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $pin_net
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm X] connect $net
+            puts [format "eco: %s on %s/%s (%.1f fF)" $name [$inst getName] [[$iterm getMTerm] getName] [expr {$cap * 1e15}]]
+        }
+    }
+    return $inserted
+}
+
+# The net that carries test_mode into the design: its port buffer's
+# output, or the port's net where there is no buffer.
+proc test_mode_net {} {
+    global block
+    set port_net [[$block findBTerm test_mode] getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
+    return $port_net
+}
+
+# Each scan_out port's output buffer becomes an AND gate of the chain's
+# last flop and test_mode, so that scan_out is low outside test mode, as
+# the RTL has it. Without it scan_out follows a datapath flop in
+# operation, and the four-state reset check on B's netlist saw
+# scan_out[0] to scan_out[13] unknown from 1,563 ns on, once the flops
+# took unknown data from the SRAM models. A gate already in place is
+# left as it is.
+proc gate_scan_outputs {gate_master_name} {
+    global block
+    set gate_master [[ord::get_db] findMaster $gate_master_name]
+    set test_net [test_mode_net]
+    set gated 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set out_net [$bterm getNet]
+        set drivers [lmap iterm [$out_net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            error "edit_fixes.tcl: [$bterm getName] has [llength $drivers] drivers"
+        }
+        set buffer [[lindex $drivers 0] getInst]
+        set master [[$buffer getMaster] getName]
+        if {$master eq $gate_master_name} {
+            continue
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            error "edit_fixes.tcl: [$bterm getName] is driven by [$buffer getName] ($master), not a buffer"
+        }
+        set data [[$buffer findITerm A] getNet]
+        lassign [$buffer getLocation] x y
+        odb::dbInst_destroy $buffer
+        set gate [odb::dbInst_create $block $gate_master output_scan_out_${index}_gate]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $data
+        [$gate findITerm B] connect $test_net
+        [$gate findITerm X] connect $out_net
+        incr gated
+    }
+    puts "eco: $gated scan outputs gated by [$test_net getName]"
+    return $gated
+}
+
+# Pins that break an antenna rule, from a report of check_antennas: a
+# list of {net instance pin ratio}, the ratio being the largest of the pin's
+# area ratios that the report marks VIOLATED.
+proc antenna_pins {report} {
+    set pins {}
+    set net ""
+    set pin ""
+    set last 0.0
+    set worst 0.0
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    lappend lines "Net: end"
+    foreach line $lines {
+        set is_net [regexp {^Net:\s+(\S+)} $line -> net_name]
+        set is_pin [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]
+        if {$is_net || $is_pin} {
+            if {$pin ne "" && $worst > 0.0} {
+                set split [string last / $pin]
+                lappend pins [list $net [string range $pin 0 [expr {$split - 1}]] \
+                                  [string map {\\ {}} [string range $pin [expr {$split + 1}] end]] $worst]
+            }
+            if {$is_net} {
+                set net $net_name
+                set pin ""
+            } else {
+                set pin $pin_name
+            }
+            set worst 0.0
+        } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+            set last $ratio
+        } elseif {[string match *VIOLATED* $line]} {
+            set worst [expr {max($worst, $last)}]
+        }
+    }
+    return $pins
+}
+
+# Antenna diodes beside each pin that a check_antennas report names,
+# one for each started multiple of the ratio step. Returns the nets.
+proc add_pin_diodes {report diode_master ratio_step} {
+    global block
+    set master [[ord::get_db] findMaster $diode_master]
+    set diode_pin [lindex [lmap mterm [$master getMTerms] {
+        expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+    }] 0]
+    set nets [dict create]
+    set count 0
+    foreach entry [antenna_pins $report] {
+        lassign $entry net_name inst_name pin_name ratio
+        set net  [$block findNet $net_name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+            error "edit_fixes.tcl: antenna report names $net_name at $inst_name/$pin_name, which the database lacks"
+        }
+        set diodes [expr {max(1, int(ceil($ratio / $ratio_step)))}]
+        lassign [iterm_centre [$inst findITerm $pin_name]] x y
+        for {set k 0} {$k < $diodes} {incr k} {
+            set diode [odb::dbInst_create $block $master "eco_antenna_[incr count]"]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm $diode_pin] connect $net
+        }
+        dict set nets $net_name 1
+        puts [format "eco: %d antenna diodes at %s on %s (ratio %.1f)" $diodes $inst_name $net_name $ratio]
+    }
+    return [dict keys $nets]
+}

@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------
+# edit_settings.tcl   settings of the edits after the timing ECO
+# ------------------------------------------------------------------
+#
+# Sourced by eco_edit.tcl, whose stage follows the ECO's detailed route.
+
+# SRAM output nets with more than this capacitance at the slow corner
+# (pF) get a buffer beside the SRAM pin. The outputs' limit is 64 fF;
+# on B of 87542a0 nineteen read-data nets had up to 97.5 fF, single
+# wires from the SRAM pin to a multiplexer up to 300 um away, which the
+# repair had left as they were.
+set eco_sram_out_cap    0.045
+set eco_sram_out_buffer sg13g2_buf_4
+
+# A register or SRAM clock pin whose slew at the slow corner is over
+# this (ns), on a clock net that also drives clock buffers, moves to the
+# nearest of those buffers that has room under the fanout limit. On B
+# of 87542a0 a buf_16 at (499, 796) drove two flops and three leaf
+# buffers over 800 um of wire, and a flop's clock slew read 496.7 ps at
+# the typical corner against 150 ps.
+set eco_clock_pin_slew  0.15
+set eco_clock_fanout    8
+
+# Each pin that the ECO's antenna report names gets one diode for each
+# started multiple of this ratio. On B of 87542a0 the ECO's rerouted
+# scan-input nets, up to 2,000 um long, broke the antenna rule on Metal3
+# (ratio up to 1028.6 against 200), and a repair after the ECO's own
+# detailed route could not be routed (DRT-0352).
+set eco_diode_ratio_step 400.0
+
+# Each scan_out port is driven by this gate of its chain's last flop and
+# test_mode (eco_fixes.tcl, gate_scan_outputs).
+set eco_scan_out_gate   sg13g2_and2_2

@@ -29,5 +29,5 @@ set eco_clock_fanout    8
 set eco_diode_ratio_step 400.0
 
 # Each scan_out port is driven by this gate of its chain's last flop and
-# test_mode (eco_fixes.tcl, gate_scan_outputs).
+# test_mode (edit_fixes.tcl, gate_scan_outputs).
 set eco_scan_out_gate   sg13g2_and2_2

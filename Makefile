@@ -182,15 +182,15 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 # Edits that repair does not make (clock pins, scan outputs, SRAM
-# outputs, antenna diodes), from the ECO's own extraction at the slow
-# corner
+# outputs, hold delays, antenna diodes), from the ECO's own extraction
 edit: $(BUILD_DIR)/5_5_edit.odb
 
 $(STAMPS)/edit.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_4_eco.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/edit_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/edit_fixes.tcl flow/eco_edit.tcl)
 
 $(BUILD_DIR)/5_5_edit.odb: $(STAMPS)/edit.sha
-	$(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit_extract.slow.log flow/edit_extract.tcl
+	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit_extract.slow.log flow/edit_extract.tcl
+	CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit_extract.fast.log flow/edit_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit.log flow/eco_edit.tcl
 
 # ------------------------------------------------------------------

@@ -2,10 +2,10 @@
 # eco_edit.tcl   edits on the ECO's routed database
 # ------------------------------------------------------------------
 #
-# Moves clock pins, gates the scan outputs, buffers the SRAM outputs
-# and puts antenna diodes where the ECO's antenna report asks for them
-# (edit_fixes.tcl), on the ECO's routed database with its own slow
-# extraction. Only the new cells are placed; the nets that changed lose
+# Moves clock pins, gates the scan outputs, buffers the SRAM outputs,
+# delays hold endpoints and puts antenna diodes where the ECO's antenna
+# report asks for them (edit_fixes.tcl), on the ECO's routed database
+# with its own extraction. Only the new cells are placed; the nets that changed lose
 # their wires and are routed again. These edits are made through the
 # database in a stage of their own: made in the ECO's session, beside
 # its incremental global route, they stopped the repair (EST-0104,
@@ -29,8 +29,11 @@ dict for {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Clock slews and SRAM output loads at the slow corner, extracted
-read_spef -corner slow $build/5_4_eco_slow.spef
+# Clock slews, SRAM output loads and setup at the slow corner, hold at
+# the fast corner, extracted
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_4_eco_$corner.spef
+}
 
 remove_fillers
 lassign [snapshot] cells_before nets_before
@@ -47,6 +50,12 @@ gate_scan_outputs $eco_scan_out_gate
 # leaves as they are
 set sram_buffers [buffer_sram_outputs $eco_sram_out_cap $eco_sram_out_buffer $macro_halo]
 puts "eco: $sram_buffers SRAM output nets buffered"
+
+# Hold, with scan_en free as in the ECO, so that shift paths count
+unset_case_analysis [get_ports scan_en]
+lassign [delay_hold_endpoints $eco_hold_margin $eco_hold_setup_floor $eco_hold_delay_cell] delayed kept
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $delayed hold endpoints delayed, $kept left for their setup slack"
 
 # Diodes at the pins that the ECO's own antenna check named
 set antenna_nets [add_pin_diodes $build/reports/5_4_eco_antennas.rpt $antenna_diode $eco_diode_ratio_step]

@@ -167,13 +167,13 @@ proc test_mode_net {} {
     return $port_net
 }
 
-# Each scan_out port's output buffer becomes an AND gate of the chain's
-# last flop and test_mode, so that scan_out is low outside test mode, as
-# the RTL has it. Without it scan_out follows a datapath flop in
+# Each scan_out port's output buffer takes its chain's last flop through
+# an AND gate with test_mode, so that scan_out is low outside test mode,
+# as the RTL has it. Without it scan_out follows a datapath flop in
 # operation, and the four-state reset check on B's netlist saw
 # scan_out[0] to scan_out[13] unknown from 1,563 ns on, once the flops
-# took unknown data from the SRAM models. A gate already in place is
-# left as it is.
+# took unknown data from the SRAM models. The buffer stays between the
+# gate and the port. A gate already in place is left as it is.
 proc gate_scan_outputs {gate_master_name} {
     global block
     set gate_master [[ord::get_db] findMaster $gate_master_name]
@@ -190,25 +190,79 @@ proc gate_scan_outputs {gate_master_name} {
         }
         set buffer [[lindex $drivers 0] getInst]
         set master [[$buffer getMaster] getName]
-        if {$master eq $gate_master_name} {
-            continue
-        }
         if {![string match sg13g2_buf_* $master]} {
             error "edit_fixes.tcl: [$bterm getName] is driven by [$buffer getName] ($master), not a buffer"
         }
-        set data [[$buffer findITerm A] getNet]
+        set name output_scan_out_${index}_gate
+        if {[$block findInst $name] ne "NULL"} {
+            continue
+        }
+        set buffer_in [$buffer findITerm A]
+        set data [$buffer_in getNet]
         lassign [$buffer getLocation] x y
-        odb::dbInst_destroy $buffer
-        set gate [odb::dbInst_create $block $gate_master output_scan_out_${index}_gate]
+        set gate [odb::dbInst_create $block $gate_master $name]
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+        set gated_net [odb::dbNet_create $block ${name}_net]
+        $buffer_in disconnect
         [$gate findITerm A] connect $data
         [$gate findITerm B] connect $test_net
-        [$gate findITerm X] connect $out_net
+        [$gate findITerm X] connect $gated_net
+        $buffer_in connect $gated_net
         incr gated
     }
     puts "eco: $gated scan outputs gated by [$test_net getName]"
     return $gated
+}
+
+# A delay cell ahead of each endpoint whose hold slack at the fast corner
+# is under the margin, with scan_en free so that the shift paths count
+# too, unless the endpoint's setup slack is under the floor. Each cell
+# drives that endpoint alone.
+proc delay_hold_endpoints {margin setup_floor delay_master_name} {
+    global block
+    set master [[ord::get_db] findMaster $delay_master_name]
+    set inserted 0
+    set skipped 0
+    # The paths are read in full first, and the setup slacks after: a
+    # setup query or an edit to the netlist frees them (a crash in
+    # Path::vertex when read after one).
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                     -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    set found [lmap entry $ends {
+        lassign $entry pin_name hold
+        list $pin_name $hold [get_property [get_pins $pin_name] slack_max]
+    }]
+    foreach entry $found {
+        lassign $entry pin_name hold setup
+        if {$setup < $setup_floor} {
+            puts [format "eco: hold %.3f ns at %s left, setup slack %.3f ns" $hold $pin_name $setup]
+            incr skipped
+            continue
+        }
+        set split [string last / $pin_name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "edit_fixes.tcl: no instance for $pin_name"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        lassign [iterm_centre $iterm] x y
+        set name "eco_hold_[incr inserted]"
+        set delay [odb::dbInst_create $block $master $name]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $delayed
+        puts [format "eco: %s before %s (hold %.3f ns, setup %.3f ns)" $name $pin_name $hold $setup]
+    }
+    return [list $inserted $skipped]
 }
 
 # Pins that break an antenna rule, from a report of check_antennas: a

@@ -28,6 +28,17 @@ set eco_clock_fanout    8
 # detailed route could not be routed (DRT-0352).
 set eco_diode_ratio_step 400.0
 
-# Each scan_out port is driven by this gate of its chain's last flop and
-# test_mode (edit_fixes.tcl, gate_scan_outputs).
+# Each scan_out port's buffer takes its chain's last flop through this
+# gate with test_mode (edit_fixes.tcl, gate_scan_outputs). The buffer
+# stays: with the gate in its place, sign-off's port_buffers item found
+# the 16 scan_out ports meeting logic directly.
 set eco_scan_out_gate   sg13g2_and2_2
+
+# Endpoints whose hold slack at the fast corner (extracted, scan_en free)
+# is under this margin (ns) get this delay cell ahead of them, unless
+# their setup slack is under the floor (ns). Sign-off of B after the
+# first edit stage read hold -0.038 ns at mf_buf0 A_DIN[6] (func) and
+# -0.007 ns at burst_buf1.rd_data[7] SCD (shift), at the fast corner.
+set eco_hold_margin      0.08
+set eco_hold_setup_floor 0.5
+set eco_hold_delay_cell  sg13g2_dlygate4sd1_1

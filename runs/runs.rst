@@ -9,6 +9,9 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+cb61984    edit stage on B      -2.854    -33.8        -0.002    n/a       0      1,719,213   Edits after the ECO
+4a973a8    edit stage on B      -2.858    -34.1        -0.038    n/a       0      1,717,629   Edits after the ECO
+eca7bba+   ECO on B, failed     -1.499    -66.1        n/a       GRT-0228  n/a    n/a         Edits after the ECO
 87542a0    ECO on B, sign-off   -2.873    -33.8        -0.040    n/a       0      1,716,901   First routed pass
 fec28e9    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  n/a    n/a         First routed pass
 6d8495f    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  0      n/a         First routed pass
@@ -41,7 +44,11 @@ ECO, the failed ECO row the repair's own estimate where it stopped, and the
 DRC column the router's count. The run at
 global route of 532c79c used the outline of that commit (growth allowance
 1.35, 48.2% utilisation); the later runs use the allowance of 1.18.
-"snapshot" is the RTL as it stood at 19:46 on the first day, before the
+The edit-stage rows give ``signoff run``'s figures on the final database
+of each stage, and their area the flow's final report. "eca7bba+" is a
+working-tree variant of the ECO that was not committed (buf_1 barred
+from setup repair); its figures are the repair's own estimates where the
+global router stopped it. "snapshot" is the RTL as it stood at 19:46 on the first day, before the
 recursions were committed, placed through timing repair; its area is rounded
 to the record's figures in mm2. The synthesis area is the flow's total less the SRAMs, with ABC's buffers,
 which the floorplan removes. The model's revision of the phase reference is

@@ -84,7 +84,76 @@ Detailed route                      0 violations; then 3 antenna nets, 3 diodes 
                                     nets after the second route
 ==================================  ==============================================
 
+The sign-off run on that database (section 3) found the 16 scan_out
+ports meeting the new AND gates with no buffer between (an electrical
+item, port_buffers), since the gates had taken the port buffers' places,
+and three hold misses at the fast corner. The stage of cb61984 keeps each
+port buffer and puts the gate ahead of it, and adds a hold step: with
+both corners extracted and scan_en free, every endpoint under 0.08 ns of
+hold at the fast corner gets a sg13g2_dlygate4sd1_1 ahead of it, unless
+its setup slack is under 0.5 ns. Run on B (6 threads, 51 minutes with
+both extractions, beside a sign-off run):
+
+==================================  ==============================================
+Edit                                Count
+==================================  ==============================================
+Clock pins moved                    3, as before
+Scan outputs gated                  16, gates ahead of the port buffers
+SRAM output nets buffered           44
+Hold delays                         92 (26 at SRAM inputs, 66 at registers);
+                                    none refused for its setup slack
+Antenna diodes from the report      24 on 15 nets
+Cells new or moved, nets rerouted   176, 173
+Detailed route                      0 violations; then 4 antenna nets, 6 diodes by
+                                    repair_antennas, 0 violations and 0 antenna
+                                    nets after the second route
+==================================  ==============================================
+
 3. Sign-off of B after the edits
 ================================
 
-Written after the run below.
+``signoff run --record`` with every check ran on the final database, GDS
+and views of each version, beside other work.
+
+On the database of 4a973a8 (10 threads, 6,512 s): drc, lvs and every
+check that passed on B before passed again. antenna and clocks passed
+every item of their own and failed only on their pending rows, which
+nothing failed under any more. Open:
+
+- electrical: the 16 scan_out ports met the new AND gates directly
+  (port_buffers); 4 SRAM input pins over their slew limit and 5 pins over
+  their capacitance limit at the slow corner (worst 322.4 fF against
+  300 fF at u_mf_bank.taps[102] Q), none at typical or fast.
+- slack: setup -2.858 ns (110 endpoints, TNS -34.1 ns); hold -0.038 ns at
+  mf_buf0 A_DIN[6] (func, fast) and -0.007 ns at burst_buf1.rd_data[7]
+  SCD (shift, fast).
+- ir: VSS 4.93% (59.2 mV) at the same place as before.
+
+On the database of cb61984 (12 threads), the checks in by the time of
+writing: antenna and clocks as above; electrical with port_buffers
+passed, 4 slew and 4 capacitance pins at the slow corner (worst
+0.655 ns against 0.595 ns at burst_buf0.sram A_REN, 322.4 fF at
+u_mf_bank.taps[102] Q); slack setup -2.854 ns (106 endpoints, TNS
+-33.8 ns) and hold -0.0017 ns at burst_buf1.rd_data[7] SCD in func and
+shift at the fast corner, the one endpoint left (the hold step saw it
+above its 0.08 ns margin before the edits' nets were routed); ir VSS
+4.87% (58.4 mV) at hold65628 again; power, routing, gatesim, mutants,
+bench, coverage, equiv, crossings, grid, structure, placement,
+parasitics, macros, corners, constrained, exceptions and sdc passed.
+
+The project's own checks on the final database of cb61984, its GDS and
+its hand-off netlist:
+
+- check-scan passed (16 chains, 6,341 flops, 256 bits a chain).
+- check-reset passed on the RTL and the netlist: 14 resets in 3
+  sequences, 0 unknown in 89,903 output samples each.
+- check-clock-tree failed: core_clk insertion 2.827 ns and skew 0.828 ns
+  at the slow corner in func and shift, earliest at the SRAM read-data
+  flops (1.999 ns); ring_clk 0.985 ns and 0.175 ns. The edits moved only
+  three sinks.
+
+eco_nets.tcl repeats the snapshot procedures that eco.tcl defines for
+itself: eco.tcl was left unchanged so that the ECO's database and its
+stamp stand, and is to source the shared file at its next change.
+
+Picture: ``routed_b_edit.png`` (B after the edit stage of cb61984).

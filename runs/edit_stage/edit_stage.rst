@@ -129,8 +129,8 @@ nothing failed under any more. Open:
   SCD (shift, fast).
 - ir: VSS 4.93% (59.2 mV) at the same place as before.
 
-On the database of cb61984 (12 threads), the checks in by the time of
-writing: antenna and clocks as above; electrical with port_buffers
+On the database of cb61984 (12 threads, 5,858 s): drc, lvs and rtl
+passed; antenna and clocks as above; electrical with port_buffers
 passed, 4 slew and 4 capacitance pins at the slow corner (worst
 0.655 ns against 0.595 ns at burst_buf0.sram A_REN, 322.4 fF at
 u_mf_bank.taps[102] Q); slack setup -2.854 ns (106 endpoints, TNS
@@ -140,6 +140,9 @@ above its 0.08 ns margin before the edits' nets were routed); ir VSS
 4.87% (58.4 mV) at hold65628 again; power, routing, gatesim, mutants,
 bench, coverage, equiv, crossings, grid, structure, placement,
 parasitics, macros, corners, constrained, exceptions and sdc passed.
+The run wrote ``runs/signoff.csv``. Its verdict, SIGNOFF FAIL, came only
+from the antenna and clocks rows that the pending list still held when
+it started; without them its results stand as SIGNOFF OPEN.
 
 The project's own checks on the final database of cb61984, its GDS and
 its hand-off netlist:

@@ -243,9 +243,10 @@ Configuration commit
 New taps and shifts are written to the staging set and then committed by a
 write of 1 to CONTROL bit 0. The commit copies the staging set to a shadow and
 sends it to the core, where it becomes the pending set. COMMIT_BUSY is 1 from
-the commit until the handshake is idle again. Each burst takes the pending set
-of the cycle in which its ``smp_first`` word is accepted, and keeps it through
-every pass.
+the commit until the handshake is idle again. The node lowers the request once
+it sees the acknowledge, and the core lowers the acknowledge once it sees the
+request fall. Each burst takes the pending set of the cycle in which its
+``smp_first`` word is accepted, and keeps it through every pass.
 
 The rules that a testbench can check are the following.
 
@@ -343,3 +344,31 @@ ring reset in mid-frame                                  the frame is lost, and 
 core reset or ring reset during a commit                 as given in section 6
 response frame (op 2 or 3) with node 3                   removed
 =======================================================  ==================================================================
+
+Test mode
+=========
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, as in the capture cycles of a
+scan test, the logic runs as in function mode except in the two ways below.
+
+- Each reset synchroniser passes its port reset straight through, so a reset
+  takes effect and ends with its port, without a clock edge. ``smp_ready`` can
+  then rise at the first rising edge of ``core_clk`` after the release. The
+  effects of section 6 are unchanged, also for a reset given while its clock
+  is held low.
+- No SRAM is read or written, because MEN is held low. Every memory keeps its
+  contents, and a read returns stale data.
+
+Either clock can be held low for any time. The other domain runs on, and a
+crossing waits for the held side.
+
+The memories have no reset, so a core reset leaves their contents too. The
+pairs are taken in turn, pair 0 by the first burst after a core reset
+(specification, section 2.2). A forward pass whose MF buffer and metric set
+writes all fall in test mode leaves its pair as it was. If its backward pass
+then runs in function mode, the burst is decoded from what the pair held.
+When that is a whole burst of the same length and configuration, the LLR
+words are those of that burst, with the carrier tag of the new one. The
+cycles of these writes and reads, counted from the start of each pass, are
+given in the specification, section 4.6, and a forward pass starts at most 2
+cycles after the ``smp_last`` word of its burst is accepted.

@@ -3,37 +3,25 @@ Run record: mutants
 =====================
 
 Mutation testing (``make ci-mutants``, 3 threads, 12 minutes) was run on the
-frozen RTL at commit 953aed9, and again in the clean-clone CI run of 07a92bb. It caught 26 of 30 mutants over the whole
-design (86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%), with 3
-and 2 mutants proved equivalent. The first run, on an earlier bench, caught
-22 of 30. The bench then gained a sweep of every register address, the exact
-reset-release edges on both clock sides, a commit held through a core reset,
-core resets in mid pass, and the LLR shifts 0 and 7.
+frozen RTL at commit 953aed9, and again in the clean-clone CI run of
+07a92bb. It caught 26 of 30 mutants over the whole design (86.7%, bar 85%)
+and 19 of 20 in control logic (95%, bar 70%), with 3 and 2 mutants proved
+equivalent. The first run, on an earlier bench, caught 22 of 30. The bench
+then gained a sweep of every register address, the exact reset-release edges
+on both clock sides, a commit held through a core reset, core resets in mid
+pass, and the LLR shifts 0 and 7.
 
-The survivors are listed below with the reason each one survives.
+Survivor 12
+===========
 
-======  ==============================  ==============================================================
-Number  Location                        Reason
-======  ==============================  ==============================================================
-12      rec_branch.sv, clamp compare    Changes one product term only where it equals -169; the vectors
-                                        reach that value 82 times in other terms, never in this one.
-17      sram_512x32.sv, read_pending    The read register reloads every cycle, but the macro output only
-                                        changes on an access, so no port sees it.
-20      sram_512x64.sv, test_mode       Test mode has no function-level outcome at the ports; it is
-                                        seen only through a scan load and unload.
-21      synchronizer.sv, stage2 reset   Stage 1 is held at 0 in reset, so stage 2 clears at the first
-                                        clock edge of any reset of the minimum length.
-103     rec_trellis.sv, factor_valid    A stale valid moves one all-zero step, which leaves the loop in
-                                        its zero start state (from reading the RTL, not proved).
-======  ==============================  ==============================================================
-
-Survivor 12 now has a test. Bit 2 matters in that compare only where the
-term is exactly -169 (at -170 the clamp gives the same value), and the term
-feeds a candidate only when the survivor of state 0 or 2 came from state 3.
-A search over noise-free full-scale bursts on the ``strong_k1`` set found
-one of 128 symbols in which the term reaches -169 at symbol 6 and the LLRs
-change, and ``+test=scaling`` decodes it as its sixth burst. The generator
-asserts that the term still reaches -169 in it.
+Mutant 12 changes the clamp compare of one forward product term
+(``rec_branch.sv``). Bit 2 matters there only where the term is exactly -169
+(at -170 the clamp gives the same value), and the term feeds a candidate
+only when the survivor of state 0 or 2 came from state 3. A search over
+noise-free full-scale bursts on the ``strong_k1`` set found one of 128
+symbols in which the term reaches -169 at symbol 6 and the LLRs change, and
+``+test=scaling`` decodes it as its sixth burst. The generator asserts that
+the term still reaches -169 in it.
 
 The mutant was applied by hand to a copy of the RTL, to that one generate
 instance of the forward recursion, and the bench was built with Verilator as
@@ -49,17 +37,118 @@ unchanged            with the burst    BENCH PASS, and all 12 runs pass in
                                        ``signoff run --only bench``
 ===================  ================  ============================================
 
-The other 11 runs pass on the mutant, so the new burst alone catches it.
-The mutation run (``signoff run --only mutants``, 3 threads, 738 s) on
-eb74d79 with the new vectors then reported mutant 12 as caught by
-``+test=scaling``. The figures are given below.
+The other 11 runs pass on the mutant, so the new burst alone catches it. The
+mutation run (``signoff run --only mutants``, 3 threads, 738 s) on eb74d79
+with the new vectors reported mutant 12 as caught by ``+test=scaling`` and
+left 17, 20, 21 and 103.
 
-========================  =====================  ==========  ==========================
-Draw                      Caught                 Equivalent  Survivors
-========================  =====================  ==========  ==========================
-whole design              27 of 30 (90%)         3           17, 20, 21
-control logic             19 of 20 (95%)         2           103 (100 set aside)
-========================  =====================  ==========  ==========================
+Survivors 20, 21 and 103
+========================
 
-Survivor 20 needs a check in the scan flush simulation that the memories
-keep their contents through shift. It is not written yet.
+Each of these three shows only where test mode or a held clock meets the
+logic. The interface document now has a section on test mode (section 8)
+that states what the RTL already does with ``test_mode`` at 1 and
+``scan_en`` at 0. The reset synchronisers pass the port resets through, no
+SRAM is read or written, the memories keep their contents through a core
+reset, and either clock may be held low. Its section 5 now also states that
+the node lowers the commit request once it sees the acknowledge. The
+``+test=core_reset`` run gained the three steps below, with seven new cases
+from the generator.
+
+================================  ===============================================================  ========
+Step                              Stimulus and check                                               Mutant
+================================  ===============================================================  ========
+core reset with core_clk held     The core takes a commit while ``ring_clk`` is held, and the       21
+                                  request falls while ``core_clk`` is held. A core reset in test
+                                  mode then ends before any core edge. Readback and the next
+                                  burst must show the defaults.
+first pass after a core reset     A reset cuts the forward pass of a 192-symbol burst. The next     103
+                                  burst takes pair 0, and test mode spans its forward-pass
+                                  writes (edges t + 8 to t + N + 14). It must decode as the
+                                  64-symbol burst that last used pair 0.
+forward passes in test mode       Two 48-symbol bursts are held by ``llr_ready``. Two more are      20
+                                  filled and pass forward in test mode, and must decode as the
+                                  first two.
+================================  ===============================================================  ========
+
+In function mode mutant 21 is hidden because stage 2 takes the cleared
+stage 1 at the first core edge in reset, and the reset synchroniser holds
+the domain for two more edges. In test mode the reset ends with the port, so
+a stale request survives a reset given with ``core_clk`` held, and the core
+takes the shadow a second time. Mutant 103 is hidden because the forward
+clock gate closes in a core reset. The stale valid then survives the reset,
+and the first forward pass after it makes one extra step, which writes zeros
+to word 1 of its metric set before the pass writes that word itself. Only a
+pass whose own writes are suppressed leaves that word, so the step shows in
+LLR word 1 when test mode covers the writes. The generator asserts that
+zeros in that word change LLR word 1. Mutant 20 lets ``mf_buf1`` be written
+in test mode.
+
+Each mutant was applied by hand to a copy of the RTL, to the one instance
+that the draw names (``mf_buf1``, ``u_ring_node.u_commit_req_sync``,
+``u_fwd_rec.u_trellis``), and the bench was built with Verilator as the
+sign-off bench is. The outcomes are given below.
+
+===========  ======================  ===============================================================
+RTL          ``+test=core_reset``    Failing check
+===========  ======================  ===============================================================
+mutant 20    BENCH FAIL              LLR word 0 of burst 3: got data f42, expected 082 (case 19)
+mutant 21    BENCH FAIL              readback of 03 gave op 2 data 0030, expected op 2 data 0022
+                                     (set 0), and every TAP that differs
+mutant 103   BENCH FAIL              LLR word 1 of burst 0: got data fc1, expected fbd (case 16)
+unchanged    BENCH PASS              all 12 runs pass in ``signoff run --only bench``
+===========  ======================  ===============================================================
+
+The other 11 runs pass on each mutant. The test-mode window of the second
+step was swept on the unchanged RTL. It passes from edge t + 6 to t + 9 and
+up to edge t + N + 13 or t + N + 14, which puts the start of that forward
+pass at t + 1. Edges t + 8 and t + N + 14 also suit a start at t + 2, the
+latest that the specification allows. Every point of the sweep fails on
+mutant 103.
+
+Survivor 17
+===========
+
+Mutant 17 cannot be seen at the ports. The macro changes DOUT only at an
+edge with MEN and REN, that is at a read, and every read sets
+``read_pending`` for the next edge. The unchanged register therefore takes
+each new DOUT value at the same edge as the mutant, and between reads both
+hold it. They differ only where a core reset falls between a read and its
+capture, and that reset also clears the valid bits in ``bwd_rec`` that would
+use the word. A k-induction proof (SymbiYosys, ``smtbmc`` with z3) of the two
+registers beside a model of the macro's DOUT, with the data used two edges
+after its read behind the same reset, shows them equal wherever the data is
+used. The same model fails when they are compared in every cycle. The proof
+was run on a scratch model and is not kept in the repository.
+
+Figures
+=======
+
+The run was ``signoff run signoff/snowfinch_det.toml -j 3 --only
+bench,mutants,coverage`` on the working tree of 9f74894 with these changes.
+The bench passed in 330 s with its build, the 12 runs simulating in 1.4 s
+together. Coverage reached 99.8% of lines and 98.9% of branches. The
+mutants took 871 s. The figures are given below with those of the run on
+eb74d79.
+
+============  ==============  =====================  ==========  ==========================
+Run           Draw            Caught                 Equivalent  Survivors
+============  ==============  =====================  ==========  ==========================
+eb74d79       whole design    27 of 30 (90%)         3           17, 20, 21
+eb74d79       control logic   19 of 20 (95%)         2           103 (100 set aside)
+new bench     whole design    29 of 30 (96.7%)       3           17
+new bench     control logic   20 of 20 (100%)        2           none (100 set aside)
+============  ==============  =====================  ==========  ==========================
+
+The survivor is listed below with its reason.
+
+======  ==============================  ==============================================================
+Number  Location                        Reason
+======  ==============================  ==============================================================
+17      sram_512x32.sv, read_pending    DOUT changes only at a read, which the unchanged register
+                                        also captures, so no port sees it (proof above)
+======  ==============================  ==============================================================
+
+The new steps were not run on the netlists, and the scan flush simulation
+still does not check that the memories keep their contents through shift.
+The steps cover only capture, with ``scan_en`` at 0.

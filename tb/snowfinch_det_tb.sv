@@ -130,6 +130,8 @@ module snowfinch_det_tb;
   realtime     ring_edge_time;
   int unsigned seed;
   real         period_ns;
+  bit          core_clock_held;
+  bit          ring_clock_held;
 
   initial begin
     core_rst_n = 1'b1;
@@ -137,6 +139,8 @@ module snowfinch_det_tb;
     scan_in    = '0;
     scan_en    = 1'b0;
     test_mode  = 1'b0;
+    core_clock_held = 1'b0;
+    ring_clock_held = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -147,14 +151,17 @@ module snowfinch_det_tb;
       random_state[i] = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ (i * 32'h2545F491) | 32'h1;
   end
 
+  // a held clock stays low, and its rising edges resume on the same grid
   initial begin
     core_clk = 1'b0;
     #(1.0);
     forever begin
       #(period_ns / 2.0);
-      if (!core_clk)
-        core_edge_time = $realtime;
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_held) begin
+        if (!core_clk)
+          core_edge_time = $realtime;
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -164,9 +171,11 @@ module snowfinch_det_tb;
     #(3.7);
     forever begin
       #(RING_PERIOD_NS / 2.0);
-      if (!ring_clk)
-        ring_edge_time = $realtime;
-      ring_clk = ~ring_clk;
+      if (ring_clk || !ring_clock_held) begin
+        if (!ring_clk)
+          ring_edge_time = $realtime;
+        ring_clk = ~ring_clk;
+      end
     end
   end
 
@@ -545,6 +554,7 @@ module snowfinch_det_tb;
   longint  core_release_edge;
   realtime core_release_time;
   bit      core_release_on_edge;
+  bit      core_release_in_test;
 
   // sample framing as seen at the port
   bit     smp_in_burst;
@@ -709,8 +719,9 @@ module snowfinch_det_tb;
     post = core_cycle - core_release_edge;
 
     // rule 1: smp_ready rises at the third edge after the release, and
-    // rule 3 keeps it high from there while words are discarded
-    if (post < RELEASE_EDGES && s_smp_ready)
+    // rule 3 keeps it high from there while words are discarded. A release
+    // in test mode bypasses the synchroniser, so it may rise earlier.
+    if (post < RELEASE_EDGES && s_smp_ready && !core_release_in_test)
       fail($sformatf("smp_ready high after core_clk edge %0d of the reset release, before edge %0d",
                      post, RELEASE_EDGES));
     if (post == RELEASE_EDGES + core_release_on_edge && !s_smp_ready)
@@ -794,8 +805,15 @@ module snowfinch_det_tb;
 
   // A release in the same time step as a clock edge can count from that edge
   // or the next, so the exact edge checks then allow one edge more.
-  always @(posedge core_rst_n)
-    core_release_time = $realtime;
+  always @(posedge core_rst_n) begin
+    core_release_time    = $realtime;
+    core_release_in_test = test_mode;
+  end
+
+  // a reset given while core_clk is held meets no clock edge
+  always @(negedge core_rst_n)
+    if (core_checking)
+      core_in_reset = 1'b1;
 
   always @(posedge ring_rst_n)
     ring_release_time = $realtime;
@@ -1804,6 +1822,118 @@ module snowfinch_det_tb;
     // commit, then a core reset 0 to 2 core cycles later with other writes in it
     for (int offset = 0; offset < 3; offset++)
       commit_then_core_reset(offset, 11 + offset, int'(info_mem[2]));
+
+    // test mode
+    commit_then_held_reset(int'(info_mem[3]), int'(info_mem[2]));
+    reset_then_held_pass(int'(info_mem[3]) + 1, int'(info_mem[3]) + 2);
+    memory_hold(int'(info_mem[3]) + 3);
+  endtask
+
+  // Test mode passes the port reset straight to the core domain, so a reset
+  // given while core_clk is held ends before any core edge. Here the core has
+  // taken the commit and the request has fallen, but the core has not yet
+  // seen it fall. The reset must still leave the defaults.
+  task automatic commit_then_held_reset(input int c, input int committed);
+    logic [15:0] status;
+    longint      release_edge;
+    string       what;
+    what = "core reset in test mode with core_clk held";
+    load_set(committed);
+    core_clock_held = 1'b1;
+    commit();
+    read_status(status);
+    if (!status[STATUS_BUSY])
+      fail($sformatf("%s: STATUS %04h after a commit with core_clk held", what, status));
+
+    // the core takes the set and acknowledges, then the request falls
+    ring_clock_held = 1'b1;
+    core_clock_held = 1'b0;
+    wait_core(12);
+    core_clock_held = 1'b1;
+    ring_clock_held = 1'b0;
+    wait_ring(6);
+
+    test_mode = 1'b1;
+    reset_pulse(RESET_CORE);
+    release_edge    = ring_cycle;
+    core_clock_held = 1'b0;
+    wait_core(4);
+    test_mode = 1'b0;
+
+    while (ring_cycle <= release_edge + IDLE_AFTER)
+      @(posedge ring_clk);
+    #(DRIVE_NS);
+    read_status(status);
+    if (status[STATUS_BUSY] || status[STATUS_PENDING])
+      fail($sformatf("%s: STATUS %04h, handshake not idle", what, status));
+    wait_core_valid(what);
+    commit_idle_edge = ring_cycle;
+    check_readback(0, 1'b1, what);
+    send_case(c);
+    wait_drained(what);
+  endtask
+
+  // In test mode no SRAM is read or written. The burst before the victim
+  // was the last on pair 0 when a core reset cut the victim's forward pass.
+  // Burst c is the first after the reset, also on pair 0, and test mode
+  // covers every write of its forward pass but no read of its backward
+  // pass, so it decodes what that burst left there. The forward pass starts
+  // 1 or 2 cycles after smp_last is accepted, writes from its cycle 9 to
+  // N + 12 and the backward pass reads from cycle N + 14. Test mode from
+  // edge t + 8 to edge t + N + 14 suits both start cycles.
+  task automatic reset_then_held_pass(input int victim, input int c);
+    int    k;
+    string what;
+    what = "first pass after a core reset, writes in test mode";
+    k = epoch_pushed;
+    send_case(victim);
+    while (burst_t[k] == NEVER)
+      @(posedge core_clk);
+    while (core_cycle < burst_t[k] + case_out_count(victim) / 2)
+      @(posedge core_clk);
+    #(1.0);
+    reset_pulse(RESET_CORE);
+
+    k = epoch_pushed;
+    send_case(c);
+    while (burst_t[k] == NEVER)
+      @(posedge core_clk);
+    while (core_cycle < burst_t[k] + 8)
+      @(posedge core_clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    while (core_cycle < burst_t[k] + burst_length[k] + 14)
+      @(posedge core_clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    wait_drained(what);
+  endtask
+
+  // Bursts c and c + 1 are held by llr_ready after their backward passes.
+  // Bursts c + 2 and c + 3 are filled and pass forward in test mode, on the
+  // same pairs, and must decode as c and c + 1.
+  task automatic memory_hold(input int c);
+    int    k;
+    string what;
+    what = "forward passes in test mode";
+    k = epoch_pushed;
+    llr_ready_mode = READY_LOW;
+    send_case(c);
+    send_case(c + 1);
+    while (b_next <= k + 1 || core_cycle <= bound_b[k + 1] + burst_length[k + 1] + PASS_EXTRA
+           || burst_seen[k] == NEVER)
+      @(posedge core_clk);
+    wait_core(16);
+
+    test_mode = 1'b1;
+    send_case(c + 2);
+    send_case(c + 3);
+    while (f_next <= k + 3 || core_cycle <= bound_f[k + 3] + burst_length[k + 3] + PASS_EXTRA)
+      @(posedge core_clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    llr_ready_mode = READY_HIGH;
+    wait_drained(what);
   endtask
 
   // burst victim is lost to a core reset delay cycles after its smp_last
@@ -2183,6 +2313,7 @@ module snowfinch_det_tb;
     core_release_time = 0.0;
     ring_release_time = 0.0;
     core_release_on_edge = 1'b0;
+    core_release_in_test = 1'b0;
     ring_release_on_edge = 1'b0;
     rx_head           = 0;
     rx_tail           = 0;

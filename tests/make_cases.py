@@ -214,6 +214,23 @@ class Run:
         out_start, errors, llrs = self._expect(words, symbols, cfg_name, carrier)
         return self._record(smp_start, count, out_start, count, cfg_name, errors), llrs
 
+    def replay(self, case):
+        """A new burst of the same length that must give the LLR words of case."""
+        smp_start, count, out_start, _, cfg_id, errors, _ = self.cases[case]
+        symbols = self.random_symbols(count)
+        words = self.words_of(symbols)
+        cfg = CONFIGS[list(CONFIGS)[cfg_id]]
+        own = detector.detect(words, cfg)
+        source = [value & 0xFFFFFF for value in self.samples[smp_start:smp_start + count]]
+        assert own != detector.detect(source, cfg), f"{self.name}: replay decodes as its source"
+        carrier = self.carrier()
+        start = self._marks(words, carrier, {0}, {count - 1})
+        replay_start = len(self.expected)
+        for value in self.expected[out_start:out_start + count]:
+            self.expected.append(value & ~(63 << 12) | carrier << 12)
+        self.cases.append((start, count, replay_start, count, cfg_id, errors, 0))
+        return len(self.cases) - 1
+
     def dropped(self, words, first, last=()):
         """Words that never leave the block (a dropped or discarded stretch)."""
         smp_start = self._marks(words, self.carrier(), set(first), set(last))
@@ -430,6 +447,29 @@ def make_core_reset():
             mixture = mixed_register(CONFIGS["full_a"], CONFIGS["full_b"], index)
             if mixture is not None:
                 assert detector.detect(words, mixture) != outputs[0], f"shadow register {index}"
+
+    # test mode: a burst after a core reset in test mode, one lost in its
+    # forward pass, and the first burst after that reset, which decodes the
+    # pair left by the burst before the lost one
+    run.info[3] = len(run.cases)
+    kept = run.burst(run.random_symbols(64), "default")
+    kept_words = run.last_words
+    run.burst(run.random_symbols(192), "default")
+    run.replay(kept)
+
+    # Word 1 of that pair's metric set must matter: with its alphas at zero
+    # the LLRs of symbol 1 change.
+    cfg = CONFIGS["default"]
+    z = detector.mf_bank(kept_words, cfg.taps)
+    alpha = detector.forward(z, cfg.ref_shift)
+    beta = detector.backward(z, cfg.ref_shift)
+    assert detector.llr([0] * 4, beta[1], cfg.llr_shift) != detector.llr(alpha[1], beta[1], cfg.llr_shift), \
+        "metric word 1 of the kept burst"
+
+    # two bursts held by llr_ready, then two whose fill and forward pass run in test mode
+    held = [run.burst(run.random_symbols(48), "default") for _ in range(2)]
+    for case in held:
+        run.replay(case)
     return run
 
 

@@ -3,10 +3,12 @@
 # ------------------------------------------------------------------
 #
 # Moves clock pins, gates the scan outputs, buffers the SRAM outputs,
-# delays hold endpoints and puts antenna diodes where the ECO's antenna
-# report asks for them (edit_fixes.tcl), on the ECO's routed database
-# with its own extraction. Only the new cells are placed; the nets that changed lose
-# their wires and are routed again. These edits are made through the
+# takes out rebuffer chains, strengthens weak SRAM input drivers, moves
+# SRAM clocks up the tree, delays hold endpoints, puts antenna diodes
+# where the ECO's antenna report asks for them and adds the rail via
+# stacks that the grid lacks (edit_fixes.tcl), on the ECO's routed
+# database with its own extraction. Only the new and resized cells are
+# placed; the nets that changed lose their wires and are routed again. These edits are made through the
 # database in a stage of their own: made in the ECO's session, beside
 # its incremental global route, they stopped the repair (EST-0104,
 # GRT-0703, RSZ-0074), and so did an edit session ahead of the ECO.
@@ -51,22 +53,41 @@ gate_scan_outputs $eco_scan_out_gate
 set sram_buffers [buffer_sram_outputs $eco_sram_out_cap $eco_sram_out_buffer $macro_halo]
 puts "eco: $sram_buffers SRAM output nets buffered"
 
-# Hold, with scan_en free as in the ECO, so that shift paths count
+# Rebuffer chains on short nets
+set bypassed [bypass_rebuffer_chains $eco_chain_pattern]
+puts "eco: $bypassed chained rebuffer cells taken out"
+
+# Weak drivers of SRAM inputs
+set resized [upsize_sram_input_drivers $eco_sram_in_slew $eco_stronger_cell]
+puts "eco: [llength $resized] SRAM input drivers resized"
+
+# SRAM clocks ahead of late read paths
+set advanced [advance_sram_clocks $eco_sram_read_margin $eco_sram_clock_levels $eco_clock_fanout]
+puts "eco: $advanced SRAM clock moves up the tree"
+
+# Hold, with scan_en free as in the ECO, so that shift paths count. An
+# endpoint still short after one delay cell gets another in the next round.
 unset_case_analysis [get_ports scan_en]
-lassign [delay_hold_endpoints $eco_hold_margin $eco_hold_setup_floor $eco_hold_delay_cell] delayed kept
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    lassign [delay_hold_endpoints $eco_hold_margin $eco_hold_setup_floor $eco_hold_delay_cell] delayed kept
+    puts "eco: hold round $round, $delayed endpoints delayed, $kept left for their setup slack"
+    if {$delayed == 0} {
+        break
+    }
+}
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: $delayed hold endpoints delayed, $kept left for their setup slack"
 
 # Diodes at the pins that the ECO's own antenna check named
 set antenna_nets [add_pin_diodes $build/reports/5_4_eco_antennas.rpt $antenna_diode $eco_diode_ratio_step]
 puts "eco: diodes on [llength $antenna_nets] nets"
 
-# Only the new cells move: every other cell is locked while the placer
-# makes their places legal.
+# Only the new and resized cells move: every other cell is locked while
+# the placer makes their places legal.
+set resized_names [lmap inst $resized {$inst getName}]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $cells_before $name] && $name ni $resized_names && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -77,10 +98,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every changed net, and of the nets with new diodes
+# Rail via stacks, and the signal nets whose guides reach them
+set stack_boxes [concat [add_rail_vias VDD] [add_rail_vias VSS]]
+set stack_nets [nets_near_boxes $stack_boxes $eco_stack_clearance]
+puts "eco: [llength $stack_boxes] via shapes added, [llength $stack_nets] signal nets near them"
+
+# Wires of every changed net, of the nets with new diodes and of the
+# nets near the new stacks
 lassign [touched_nets $cells_before $nets_before] touched_count touched
 set destroyed 0
-foreach name [lsort -unique [concat $touched $antenna_nets]] {
+foreach name [lsort -unique [concat $touched $antenna_nets $stack_nets]] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

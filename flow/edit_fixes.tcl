@@ -219,6 +219,8 @@ proc gate_scan_outputs {gate_master_name} {
 # is under the margin, with scan_en free so that the shift paths count
 # too, unless the endpoint's setup slack is under the floor. Each cell
 # drives that endpoint alone.
+set ::eco_hold_count 0
+
 proc delay_hold_endpoints {margin setup_floor delay_master_name} {
     global block
     set master [[ord::get_db] findMaster $delay_master_name]
@@ -251,7 +253,8 @@ proc delay_hold_endpoints {margin setup_floor delay_master_name} {
         set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
         set net [$iterm getNet]
         lassign [iterm_centre $iterm] x y
-        set name "eco_hold_[incr inserted]"
+        incr inserted
+        set name "eco_hold_[incr ::eco_hold_count]"
         set delay [odb::dbInst_create $block $master $name]
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
@@ -332,4 +335,266 @@ proc add_pin_diodes {report diode_master ratio_step} {
         puts [format "eco: %d antenna diodes at %s on %s (ratio %.1f)" $diodes $inst_name $net_name $ratio]
     }
     return [dict keys $nets]
+}
+
+# Rails along the top of an SRAM halo get no via stack from pdngen,
+# because the SRAM grid's halo reaches them, and such a rail then feeds
+# its cells from its ends alone. Each crossing of a Metal1 rail with a
+# TopMetal1 strap of the same net that has no stack gets a copy of the
+# stack at another crossing of that net. Returns the new stacks' boxes.
+proc has_stack {stacks x y} {
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            if {[dict exists $stacks [list [expr {$x / 100 + $dx}] [expr {$y / 100 + $dy}]]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc add_rail_vias {net_name} {
+    global block dbu
+    set net  [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set rails  {}
+    set straps {}
+    set stacks [dict create]
+    foreach box [$wire getWires] {
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 200}] [expr {([$box yMin] + [$box yMax]) / 200}]]
+        if {[$box isVia]} {
+            dict lappend stacks $centre $box
+            continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "Metal1" && [$box getDX] > [$box getDY]} {
+            lappend rails $box
+        } elseif {$layer eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+            lappend straps $box
+        } elseif {[$box getDX] < 10 * $dbu && [$box getDY] < 10 * $dbu} {
+            dict lappend stacks $centre $box
+        }
+    }
+
+    # Reference stack: the shapes centred on one crossing
+    set reference {}
+    foreach rail $rails {
+        set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+        foreach strap $straps {
+            set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            set key [list [expr {$x / 100}] [expr {$y / 100}]]
+            if {[dict exists $stacks $key]} {
+                set reference [list $x $y [dict get $stacks $key]]
+                break
+            }
+        }
+        if {$reference ne ""} {
+            break
+        }
+    }
+    if {$reference eq ""} {
+        error "edit_fixes.tcl: no via stack on $net_name to copy"
+    }
+    lassign $reference x0 y0 shapes
+
+    set added {}
+    foreach rail $rails {
+        set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+        foreach strap $straps {
+            set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            if {$x < [$rail xMin] || $x > [$rail xMax] || $y < [$strap yMin] || $y > [$strap yMax]} {
+                continue
+            }
+            if {[has_stack $stacks $x $y]} {
+                continue
+            }
+            foreach shape $shapes {
+                set dx [expr {$x - $x0}]
+                set dy [expr {$y - $y0}]
+                if {[$shape isVia]} {
+                    odb::dbSBox_create $wire [$shape getBlockVia] $x $y [$shape getWireShapeType]
+                } else {
+                    odb::dbSBox_create $wire [$shape getTechLayer] \
+                        [expr {[$shape xMin] + $dx}] [expr {[$shape yMin] + $dy}] \
+                        [expr {[$shape xMax] + $dx}] [expr {[$shape yMax] + $dy}] [$shape getWireShapeType]
+                }
+                lappend added [list [expr {[$shape xMin] + $dx}] [expr {[$shape yMin] + $dy}] \
+                                   [expr {[$shape xMax] + $dx}] [expr {[$shape yMax] + $dy}]]
+            }
+            puts [format "eco: via stack on %s at (%.2f, %.2f)" $net_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    return $added
+}
+
+# Signal nets whose routing guides on Metal2 to Metal5 come within the
+# margin (um) of a box. Their wires may cross a new via stack, so they are
+# routed again.
+proc nets_near_boxes {boxes margin} {
+    global block dbu
+    set reach [expr {int($margin * $dbu)}]
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+                continue
+            }
+            set guide_box [$guide getBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$guide_box xMin] <= $x1 + $reach && [$guide_box xMax] >= $x0 - $reach &&
+                    [$guide_box yMin] <= $y1 + $reach && [$guide_box yMax] >= $y0 - $reach} {
+                    dict set found [$net getName] 1
+                    break
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Rebuffer chains
+#
+# Setup repair can string rebuffer cells, each driving only the next,
+# within a few microns. On B of 87542a0 one chain of 17 buf_1 cells
+# inside 20 um carried 2.7 ns of the worst path. Every rebuffer cell whose
+# only load is another rebuffer cell is taken out, and that load joins its
+# input net, so the last cell of each chain stays.
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc bypass_rebuffer_chains {pattern} {
+    global block
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || ![is_buffer $inst]} {
+            continue
+        }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [llength [$out getBTerms]]} {
+            continue
+        }
+        set loads [lmap iterm [$out getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set next [[lindex $loads 0] getInst]
+        if {[string match $pattern [$next getName]] && [is_buffer $next]} {
+            lappend chained $inst
+        }
+    }
+    foreach inst $chained {
+        set in  [[$inst findITerm A] getNet]
+        set out [[$inst findITerm X] getNet]
+        foreach iterm [$out getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                $iterm disconnect
+                $iterm connect $in
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    return [llength $chained]
+}
+
+# SRAM input drivers
+#
+# SRAM inputs whose slew at the slow corner is over the margin (ns) get
+# the next stronger driver of the same function from the list. The pins
+# left over their limit by the edit stage of cb61984 were driven by
+# inv_1 and buf_2 cells over 140 fF of wire. Returns the resized cells.
+proc upsize_sram_input_drivers {slew_margin stronger} {
+    global block
+    set resized {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                continue
+            }
+            set slew [get_property [iterm_sta_pin $iterm] slew_max]
+            if {$slew eq "" || $slew <= $slew_margin} {
+                continue
+            }
+            set drivers [lmap it [[$iterm getNet] getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}]
+            if {[llength $drivers] != 1} {
+                puts "eco: [$inst getName]/[[$iterm getMTerm] getName] has no single driver"
+                continue
+            }
+            set driver [[lindex $drivers 0] getInst]
+            set old [[$driver getMaster] getName]
+            if {![dict exists $stronger $old]} {
+                puts [format "eco: %s/%s slew %.3f ns, driver %s (%s) has no stronger cell listed" \
+                    [$inst getName] [[$iterm getMTerm] getName] $slew [$driver getName] $old]
+                continue
+            }
+            set new [dict get $stronger $old]
+            $driver swapMaster [[ord::get_db] findMaster $new]
+            lappend resized $driver
+            puts [format "eco: %s/%s slew %.3f ns, driver %s from %s to %s" \
+                [$inst getName] [[$iterm getMTerm] getName] $slew [$driver getName] $old $new]
+        }
+    }
+    return $resized
+}
+
+# SRAM clocks
+#
+# An SRAM whose read data reaches its registers with less setup slack
+# than the margin (ns) takes its clock from the input of the buffer that
+# drives it, one level of the tree at a time, up to the given number of
+# levels and while that net has room under the fanout limit. On B the
+# clock of mf_buf0 arrived 0.78 ns after that of its read-data registers,
+# which an access of 6.8 ns at the slow corner cannot spare.
+proc advance_sram_clocks {margin levels fanout_limit} {
+    global block
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin_slack [get_property [iterm_sta_pin $iterm] slack_max]
+            if {$pin_slack ne "" && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack >= $margin} {
+            continue
+        }
+        set clock_pin [$inst findITerm A_CLK]
+        set start [get_property [iterm_sta_pin $clock_pin] arrival_max_rise]
+        set arrival $start
+        for {set level 0} {$level < $levels && $start - $arrival < $margin - $slack} {incr level} {
+            set net [$clock_pin getNet]
+            set drivers [lmap it [$net getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}]
+            set driver [[lindex $drivers 0] getInst]
+            if {[llength $drivers] != 1 || ![is_buffer $driver]} {
+                break
+            }
+            set parent [[$driver findITerm A] getNet]
+            set fanout [llength [lmap it [$parent getITerms] {expr {[$it getIoType] eq "INPUT" ? $it : [continue]}}]]
+            if {$fanout >= $fanout_limit} {
+                break
+            }
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+            incr moved
+            puts [format "eco: %s clock from %s to %s (read slack %.3f ns, clock %.3f to %.3f ns)" \
+                [$inst getName] [$net getName] [$parent getName] $slack $start $arrival]
+        }
+    }
+    return $moved
 }

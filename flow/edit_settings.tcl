@@ -39,6 +39,30 @@ set eco_scan_out_gate   sg13g2_and2_2
 # their setup slack is under the floor (ns). Sign-off of B after the
 # first edit stage read hold -0.038 ns at mf_buf0 A_DIN[6] (func) and
 # -0.007 ns at burst_buf1.rd_data[7] SCD (shift), at the fast corner.
-set eco_hold_margin      0.08
+# After the stage of cb61984 it read -0.002 ns at that SCD pin, which
+# the stage had seen just over a margin of 0.08 ns before its routing.
+set eco_hold_margin      0.10
 set eco_hold_setup_floor 0.5
 set eco_hold_delay_cell  sg13g2_dlygate4sd1_1
+set eco_hold_rounds      3
+
+# Rebuffer cells by this name that drive only another one are taken
+# out (edit_fixes.tcl, bypass_rebuffer_chains).
+set eco_chain_pattern rebuffer*
+
+# SRAM inputs with more slew than this at the slow corner (ns) get a
+# stronger driver. The SRAMs' limit is 0.595 ns.
+set eco_sram_in_slew  0.50
+set eco_stronger_cell [dict create \
+    sg13g2_inv_1 sg13g2_inv_4  sg13g2_inv_2 sg13g2_inv_4 \
+    sg13g2_buf_1 sg13g2_buf_4  sg13g2_buf_2 sg13g2_buf_4]
+
+# Signal nets whose guides come this close (um) to a new rail via stack
+# lose their wires and are routed again.
+set eco_stack_clearance 1.0
+
+# An SRAM whose read data has less setup slack than this (ns) at the
+# slow corner takes its clock up to this many levels higher in the tree
+# (edit_fixes.tcl, advance_sram_clocks).
+set eco_sram_read_margin  0.3
+set eco_sram_clock_levels 2

@@ -276,21 +276,21 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2
 
 # The sign-off command's status is kept, so that the own checks run
-# after it whatever its verdict, and make signoff fails on either. The
-# prerequisites of signoff are made one after another, in this order.
+# after it whatever its verdict, and make signoff fails on either.
 signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
              $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 	@mkdir -p $(BUILD_ROOT)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_ROOT)/signoff/full; \
 	    echo $$? > $(BUILD_ROOT)/signoff/full.status
 
-# The four-state reset check runs on the hand-off netlist as well as
-# the RTL; the variable reaches the checks as prerequisites of signoff.
-.NOTPARALLEL: signoff
-signoff: FINAL_NETLIST = $(VIEWS_DIR)/$(DESIGN).v
-signoff: signoff-run $(OWN_CHECKS)
-	@test "$$(cat $(BUILD_ROOT)/signoff/full.status)" = 0 || \
-	    { echo "signoff run failed, see $(BUILD_ROOT)/signoff/full"; exit 1; }
+# The own checks run to the end even where one fails (make -k), the
+# four-state reset check on the hand-off netlist as well as the RTL.
+signoff: signoff-run
+	$(MAKE) -k FINAL_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(OWN_CHECKS); \
+	    checks=$$?; \
+	    test "$$(cat $(BUILD_ROOT)/signoff/full.status)" = 0 || \
+	        { echo "signoff run failed, see $(BUILD_ROOT)/signoff/full"; exit 1; }; \
+	    test $$checks = 0 || { echo "an own check failed"; exit 1; }
 
 # ------------------------------------------------------------------
 # CI: synthesis through global placement, then the checks

@@ -598,3 +598,146 @@ proc advance_sram_clocks {margin levels fanout_limit} {
     }
     return $moved
 }
+
+# Far loads
+#
+# A driver whose net carries more than the capacitance limit (pF) at the
+# slow corner, either with less setup slack than the margin (ns) or over
+# the hard limit, keeps its loads within the reach (um) and hands the
+# rest to a buffer beside it. On B the matched-filter taps drove their
+# own adders beside them and a burst-buffer multiplexer across the burst
+# SRAM strip (255 fF and 1.4 ns at taps[43] Q).
+proc isolate_far_loads {cap_limit cap_hard slack_margin reach buffer_cell} {
+    global block dbu
+    set scene  [eco_slow_scene]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set reach_dbu [expr {int($reach * $dbu)}]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set drivers [lmap it [$net getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set driver [lindex $drivers 0]
+        if {[string match RM_IHPSG13_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set cap [expr {[sta::Net_capacitance [get_nets [$net getName]] $scene max] * 1e12}]
+        if {$cap <= $cap_limit} {
+            continue
+        }
+        set slack [get_property [iterm_sta_pin $driver] slack_max]
+        if {$cap <= $cap_hard && ($slack eq "" || $slack >= $slack_margin)} {
+            continue
+        }
+        lappend found [list $net $driver $cap $slack]
+    }
+    set count 0
+    foreach entry $found {
+        lassign $entry net driver cap slack
+        lassign [iterm_centre $driver] x y
+        set far {}
+        set near 0
+        foreach it [$net getITerms] {
+            if {[$it getIoType] ne "INPUT"} {
+                continue
+            }
+            lassign [iterm_centre $it] lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $reach_dbu} {
+                lappend far $it
+            } else {
+                incr near
+            }
+        }
+        if {![llength $far] || !$near} {
+            puts [format "eco: %s (%.1f fF) has %d near and %d far loads, left" \
+                [$net getName] [expr {$cap * 1e3}] $near [llength $far]]
+            continue
+        }
+        set name "eco_far_[incr count]"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set far_net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far_net
+        foreach it $far {
+            $it disconnect
+            $it connect $far_net
+        }
+        puts [format "eco: %s takes %d far loads of %s (%.1f fF, slack %s ns), %d stay" \
+            $name [llength $far] [$net getName] [expr {$cap * 1e3}] $slack $near]
+    }
+    return $count
+}
+
+# Cells on late paths
+#
+# Cells on the worst path to each endpoint under the slack margin (ns)
+# whose stage delay at the slow corner is over the given delay (ns) take
+# the next drive strength of their function, where the library has it.
+# Returns the resized cells.
+proc stronger_master {name} {
+    if {![regexp {^(.*)_([0-9]+)$} $name -> stem size]} {
+        return ""
+    }
+    foreach next [list [expr {$size * 2}] [expr {$size * 4}]] {
+        set master [[ord::get_db] findMaster ${stem}_$next]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    return ""
+}
+
+proc upsize_path_cells {slack_margin delay_min} {
+    global block
+    # Paths are read in full before any edit, which frees them
+    set stages [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
+                     -endpoint_path_count 1 -slack_max $slack_margin] {
+        set previous ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set pin_name [get_full_name $pin]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                lassign $previous previous_pin previous_arrival
+                set delay [expr {$arrival - $previous_arrival}]
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                if {$delay > $delay_min && (![dict exists $stages $cell] || [dict get $stages $cell] < $delay)} {
+                    dict set stages $cell $delay
+                }
+            }
+            set previous [list $pin_name $arrival]
+        }
+    }
+    set resized {}
+    dict for {cell delay} $stages {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+        if {$inst eq "NULL"} {
+            error "edit_fixes.tcl: no instance $cell"
+        }
+        set old [[$inst getMaster] getName]
+        if {[string match sg13g2_dlygate* $old] || [string match sg13g2_*lgcp* $old] || [string match RM_* $old]} {
+            continue
+        }
+        set clock_net 0
+        foreach it [$inst getITerms] {
+            if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK" && [$it getIoType] eq "OUTPUT"} {
+                set clock_net 1
+            }
+        }
+        set new [stronger_master $old]
+        if {$clock_net || $new eq ""} {
+            continue
+        }
+        $inst swapMaster $new
+        lappend resized $inst
+        puts [format "eco: %s from %s to %s (stage %.3f ns)" $cell $old [$new getName] $delay]
+    }
+    return $resized
+}

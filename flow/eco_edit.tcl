@@ -61,15 +61,6 @@ puts "eco: $bypassed chained rebuffer cells taken out"
 set resized [upsize_sram_input_drivers $eco_sram_in_slew $eco_stronger_cell]
 puts "eco: [llength $resized] SRAM input drivers resized"
 
-# Far loads of heavy nets on late paths
-set split [isolate_far_loads $eco_far_cap $eco_far_cap_hard $eco_far_slack $eco_far_reach $eco_far_buffer]
-puts "eco: $split nets split"
-
-# Cells on late paths
-set upsized [upsize_path_cells $eco_path_slack $eco_path_stage_delay]
-puts "eco: [llength $upsized] cells on late paths resized"
-lappend resized {*}$upsized
-
 # SRAM clocks ahead of late read paths
 set advanced [advance_sram_clocks $eco_sram_read_margin $eco_sram_clock_levels $eco_clock_fanout]
 puts "eco: $advanced SRAM clock moves up the tree"

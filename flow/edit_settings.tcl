@@ -66,18 +66,3 @@ set eco_stack_clearance 1.0
 # (edit_fixes.tcl, advance_sram_clocks).
 set eco_sram_read_margin  0.3
 set eco_sram_clock_levels 2
-
-# A net over this capacitance at the slow corner (pF), with less setup
-# slack at its driver than the margin (ns) or over the hard capacitance,
-# keeps its loads within the reach (um) and gives the rest to a buffer
-# (edit_fixes.tcl, isolate_far_loads). The limit is 0.3 pF.
-set eco_far_cap      0.15
-set eco_far_cap_hard 0.27
-set eco_far_slack    0.3
-set eco_far_reach    100.0
-set eco_far_buffer   sg13g2_buf_8
-
-# Cells on the worst path to an endpoint under this setup slack (ns),
-# with a stage delay over this (ns), take the next drive strength.
-set eco_path_slack       0.1
-set eco_path_stage_delay 0.25

@@ -9,6 +9,8 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+b0a1289    edit stage on B      -0.273    -3.77        -0.051    n/a       0      1,725,153   Edits after the ECO
+5d03a2d    edit stage on B      -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the ECO
 cb61984    edit stage on B      -2.854    -33.8        -0.002    n/a       0      1,719,213   Edits after the ECO
 4a973a8    edit stage on B      -2.858    -34.1        -0.038    n/a       0      1,717,629   Edits after the ECO
 eca7bba+   ECO on B, failed     -1.499    -66.1        n/a       GRT-0228  n/a    n/a         Edits after the ECO
@@ -45,7 +47,9 @@ DRC column the router's count. The run at
 global route of 532c79c used the outline of that commit (growth allowance
 1.35, 48.2% utilisation); the later runs use the allowance of 1.18.
 The edit-stage rows give ``signoff run``'s figures on the final database
-of each stage, and their area the flow's final report. "eca7bba+" is a
+of each stage, and their area the flow's final report; the row of
+b0a1289, a variant that was not signed off and was reverted, gives the
+flow's final report alone. "eca7bba+" is a
 working-tree variant of the ECO that was not committed (buf_1 barred
 from setup repair); its figures are the repair's own estimates where the
 global router stopped it. "snapshot" is the RTL as it stood at 19:46 on the first day, before the

@@ -155,8 +155,125 @@ its hand-off netlist:
   flops (1.999 ns); ring_clk 0.985 ns and 0.175 ns. The edits moved only
   three sinks.
 
+4. Rebuffer chains, SRAM clocks and rail vias (5d03a2d)
+======================================================
+
+The worst path of B after the stage of cb61984 ran from
+u_mf_bank.taps[153] to acc3[95] through a chain of 17 buf_1 rebuffer
+cells, each driving only the next, all within 20 um of each other
+(2.55 ns of the path). The ECO's setup repair had left twelve such
+chains of 4 to 20 cells, 173 cells in all. Taking them out in a probe
+session on B's final database, with sign-off's parasitics for the
+unchanged nets, moved setup from -2.854 ns to -0.47 ns, and the worst
+paths then ended at the mf_buf0 read-data registers. The SRAM's clock
+arrived at 2.70 ns and those registers' at 1.92 ns, so 0.78 ns of skew
+stood against an access of 6.78 ns.
+
+The IR map of the sign-off run showed every node over 1% of drop on a
+single VSS rail, at y = 1031.94 um from x = 0 to 750 um. It is the first
+rail above the halo of the burst SRAM strip, and pdngen had given it no
+via stack to the TopMetal1 straps, because the SRAM grid's halo reaches
+it. The same held for the rail above the south SRAM row and for the rev
+buffers' strip.
+
+The stage of 5d03a2d adds five steps ahead of the hold step:
+
+==================================  ==============================================
+Step                                Count on B
+==================================  ==============================================
+Chained rebuffer cells taken out    204 (every rebuffer cell whose only load is
+                                    another one)
+SRAM input drivers strengthened     23 (slew over 0.5 ns; buf_1 or buf_2 to
+                                    buf_4, inv_1 to inv_4); one buf_4 left
+SRAM clocks moved up the tree       burst_buf0 one level (2.350 to 2.134 ns),
+                                    mf_buf0 two levels (2.706 to 2.238 ns)
+Hold delays, margin 0.10 ns         165, 9 and 1 in three rounds
+Rail via stacks                     38 (228 shapes) on VSS, copies of the stack
+                                    at another crossing; 549 signal nets whose
+                                    guides reach them were routed again
+Cells new or moved, nets rerouted   282, 864
+Detailed route                      0 violations; 1 antenna net, then 0
+==================================  ==============================================
+
+The stage ran through ``make edit`` (8 threads, 51 minutes with both
+extractions). A copy without the via stacks ran beside it on a scratch
+copy of B (5 threads) and gave, from the flow's own extraction, setup
+-0.41 ns, TNS -6.25 ns and hold -0.008 ns at burst_buf1.rd_data[7] SCD.
+
+``make signoff`` (12 threads) then built the final database, GDS and
+views and ran ``signoff run`` with every check (its drc took 5,460 s).
+The results, against those after the stage of cb61984:
+
+==================  ==============================  ==============================
+Check               cb61984                         5d03a2d
+==================  ==============================  ==============================
+slack, setup        -2.854 ns, 106 endpoints,       -0.284 ns, 69 endpoints,
+                    TNS -33.8 ns                    TNS -6.09 ns
+slack, hold         -0.0017 ns (SCD, fast)          met, worst +0.022 ns
+electrical          4 slew and 4 capacitance pins   0 slew and 2 capacitance pins
+                                                    (taps[102] Q 317.7 fF,
+                                                    _210042_ Y 303.2 fF)
+ir, VSS and VDD     4.87% and 0.12%                 0.14% and 0.11%
+drc, lvs, antenna   pass                            pass
+==================  ==============================  ==============================
+
+Every other check passed as before, except size, which is unchanged. The
+verdict was SIGNOFF FAIL: ir failed only on its pending row, which
+nothing failed under any more and which has been removed, and record
+failed because ``runs/signoff.csv`` still held the setup slack of
+cb61984 (this run was made without ``--record``). The worst setup path
+now starts at a matched-filter tap register that drives 255 fF, its own
+adders beside it and a burst-buffer multiplexer across the burst SRAM
+strip.
+
+Own checks on this database: check-clock-tree failed (core_clk
+insertion 2.774 ns, skew 0.775 ns, earliest u_ring_node.status_shadow[119]
+and the metric_b1 read-data registers at 1.999 ns, latest
+u_burst_ctrl.bb_cfg at 2.774 ns); make then stopped, so check-scan,
+check-reset and check-topmetal2 ran afterwards on their own, and all
+three passed (16 chains, 6,341 flops; 0 unknown in 89,903 output samples
+on the RTL and on the hand-off netlist; no shape on TopMetal2). make
+signoff now runs every own check with make -k.
+
+5. Far loads and stronger cells (b0a1289, reverted)
+====================================================
+
+Sign-off of 5d03a2d put the worst setup path at u_mf_bank.taps[44] Q to
+acc2[30]. The flow's extraction of the variant without vias showed the
+tap register taps[43] driving 255 fF (1.41 ns, slew 1.6 ns), its adders
+beside it and burst-buffer multiplexers across the burst SRAM strip. The
+stage of b0a1289 added two steps ahead of the SRAM clock step:
+
+- a net over 0.15 pF at the slow corner whose driver has less than
+  0.3 ns of setup slack, or over 0.27 pF, keeps its loads within 100 um
+  and hands the rest to a buf_8 beside the driver (174 nets on B);
+- cells on the worst path to each endpoint under 0.1 ns whose stage is
+  over 0.25 ns take the next drive strength (313 cells).
+
+It ran on a scratch copy of B's ECO database (4 threads, beside the
+sign-off run of 5d03a2d). Detailed routing ended with 0 violations, but
+39 antenna nets took four antenna rounds to clear. The flow's final
+report, from the extraction of the hand-off views, compares as follows.
+
+===========================  ====================  ====================
+Figure (flow's final report) 5d03a2d               b0a1289
+===========================  ====================  ====================
+Setup WNS, TNS (func, slow)  -0.284, -6.09 ns      -0.273, -3.77 ns
+Hold WNS, TNS (func, fast)   +0.022 ns             -0.051, -0.199 ns
+core_clk insertion, skew     2.774, 0.775 ns       2.898, 0.901 ns
+Cell area                    1,719,111 um2         1,725,153 um2
+===========================  ====================  ====================
+
+The tap paths left the top of the list, but the worst path became
+u_mf_bank.u_index[0] to v_re[48], 55 stages of two-input gates with
+7.9 ns of data path, which sizing does not shorten, and the faster cells
+broke hold at the fast corner. The variant was not signed off and the
+commit after it reverts it, so the committed stage stays that of
+5d03a2d. Setup on the v_re path needs a shorter logic path or useful
+skew at its registers, not sizing.
+
 eco_nets.tcl repeats the snapshot procedures that eco.tcl defines for
 itself: eco.tcl was left unchanged so that the ECO's database and its
 stamp stand, and is to source the shared file at its next change.
 
-Picture: ``routed_b_edit.png`` (B after the edit stage of cb61984).
+Picture: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d).

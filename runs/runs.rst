@@ -58,6 +58,8 @@ to the record's figures in mm2. The synthesis area is the flow's total less the 
 which the floorplan removes. The model's revision of the phase reference is
 recorded in "Run record: look-ahead of the phase reference".
 
+The clean-clone CI run of commit 4c34319, with the test-mode steps of
+the bench, passed all six checks (THREADS=3, beside a sign-off run).
 The clean-clone CI run of commit f193d84, with the new scaling burst, passed
 all six checks in 39 minutes (THREADS=3, beside the sign-off run of B).
 The clean-clone CI run of commit 91f5fa5 (``.ci/run`` with an empty HOME

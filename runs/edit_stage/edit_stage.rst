@@ -235,6 +235,13 @@ three passed (16 chains, 6,341 flops; 0 unknown in 89,903 output samples
 on the RTL and on the hand-off netlist; no shape on TopMetal2). make
 signoff now runs every own check with make -k.
 
+With the ir row removed, ``signoff run --record`` with every check ran
+again on the same final database, GDS and views (8 threads, about 100
+minutes, its drc 5,176 s). It gave SIGNOFF OPEN: 26 checks passed and
+size, slack and electrical stayed open with the figures above (setup
+-0.28357 ns, hold +0.021859 ns, coverage 99.8% of lines and 98.9% of
+branches, mutants 29 of 30). It wrote ``runs/signoff.csv``.
+
 5. Far loads and stronger cells (b0a1289, reverted)
 ====================================================
 

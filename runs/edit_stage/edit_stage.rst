@@ -283,4 +283,34 @@ eco_nets.tcl repeats the snapshot procedures that eco.tcl defines for
 itself: eco.tcl was left unchanged so that the ECO's database and its
 stamp stand, and is to source the shared file at its next change.
 
+6. make signoff from a clean clone (d74dfb6)
+===========================================
+
+A clean clone of d74dfb6, in a scratch folder under ``/var/cache`` with
+an empty ``build/`` and HOME set to an empty folder, ran ``make signoff
+THREADS=12`` as one command. Synthesis ended after 5 minutes, placement
+after 21, the clock tree and its repair after 33, global route after 66,
+detailed route after 95, antenna repair after 105, the ECO after 142 and
+the edit stage after 189; the final database and GDS stood at 190
+minutes, and ``signoff run`` started after the views and reports.
+
+The stage databases came out bit for bit equal to those of B, which had
+been built stage by stage at 8 threads: the same MD5 for 4_3_cts_repair,
+5_4_eco and 5_5_edit and for the final DEF, and a GDS whose geometry
+KLayout's LayoutDiff found identical (only the header's date differs).
+The flow's final report gave the same figures as B's (setup -0.284 ns,
+TNS -6.087 ns, hold +0.022 ns at the fast corner, 1,719,111 um2 of
+cells). ``signoff run`` with every check (12 threads, its
+drc 5,635 s) gave SIGNOFF OPEN with the same figures as the record run
+of B: 26 checks passed, size, slack and electrical open (setup
+-0.28357 ns, hold +0.021859 ns), and its record check passed against
+``runs/signoff.csv``. Its lock check was not applicable, since the
+scratch folder has no lock beside it. The own checks then ran as
+``make signoff`` runs them: check-clock-tree failed as on B (core_clk
+insertion 2.774 ns, skew 0.775 ns against 0.6 ns), and check-scan,
+check-reset and check-topmetal2 passed, so ``make signoff`` ended with
+"an own check failed" and status 2, 5 hours 10 minutes after it
+started. The rebuild from committed files alone is thus shown for the
+flow of d74dfb6; the figures of B stand for it unchanged.
+
 Picture: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d).

@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
-.PHONY: synth floorplan global_place place scan cts global_route route eco edit final gds views \
+.PHONY: synth floorplan global_place place scan cts global_route route eco edit touch final gds views \
         signoff signoff-run ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -193,6 +193,18 @@ $(BUILD_DIR)/5_5_edit.odb: $(STAMPS)/edit.sha
 	CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit_extract.fast.log flow/edit_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit.log flow/eco_edit.tcl
 
+# Last hold, slew and capacitance repairs, from the edit stage's own
+# extraction
+touch: $(BUILD_DIR)/5_6_touch.odb
+
+$(STAMPS)/touch.sha: $(BUILD_DIR)/5_5_edit.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/touch_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/touch_settings.tcl flow/edit_fixes.tcl flow/eco_touch.tcl)
+
+$(BUILD_DIR)/5_6_touch.odb: $(STAMPS)/touch.sha
+	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch_extract.slow.log flow/touch_extract.tcl
+	CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch_extract.fast.log flow/touch_extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch.log flow/eco_touch.tcl
+
 # ------------------------------------------------------------------
 # Final database, GDS and reports
 # ------------------------------------------------------------------
@@ -201,8 +213,8 @@ final: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).gds \
        $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_5_edit.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_6_touch.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_6_touch.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)

@@ -4,14 +4,17 @@
 #
 # Moves clock pins, gates the scan outputs, buffers the SRAM outputs,
 # takes out rebuffer chains, strengthens weak SRAM input drivers, moves
-# SRAM clocks up the tree, delays hold endpoints, puts antenna diodes
+# SRAM clocks up the tree, strengthens drivers near their capacitance
+# limit, delays the clocks of failing capture registers with slack after
+# them (useful skew), delays hold endpoints, puts antenna diodes
 # where the ECO's antenna report asks for them and adds the rail via
 # stacks that the grid lacks (edit_fixes.tcl), on the ECO's routed
 # database with its own extraction. Only the new and resized cells are
-# placed; the nets that changed lose their wires and are routed again. These edits are made through the
-# database in a stage of their own: made in the ECO's session, beside
-# its incremental global route, they stopped the repair (EST-0104,
-# GRT-0703, RSZ-0074), and so did an edit session ahead of the ECO.
+# placed; the nets that changed lose their wires and are routed again.
+# These edits are made through the database in a stage of their own:
+# made in the ECO's session, beside its incremental global route, they
+# stopped the repair (EST-0104, GRT-0703, RSZ-0074), and so did an edit
+# session ahead of the ECO.
 
 set build       $::env(BUILD_DIR)
 set stage_input $build/5_4_eco.odb
@@ -65,11 +68,23 @@ puts "eco: [llength $resized] SRAM input drivers resized"
 set advanced [advance_sram_clocks $eco_sram_read_margin $eco_sram_clock_levels $eco_clock_fanout]
 puts "eco: $advanced SRAM clock moves up the tree"
 
+# Drivers near their capacitance limit take a stronger cell
+set stdcell_lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *sg13g2_stdcell_slow*]
+set upsized [upsize_overloaded_drivers $stdcell_lib $eco_drive_cap_share]
+puts "eco: [llength $upsized] drivers near their capacitance limit resized"
+set resized [concat $resized $upsized]
+
+# Useful skew at capture registers with slack to spare after them
+lassign [delay_capture_clocks $eco_skew_target $eco_skew_out_margin $eco_skew_hold_margin \
+             $eco_skew_stages $eco_skew_buffer $eco_skew_delay_cell] skewed skew_stages
+puts "eco: clocks of $skewed registers delayed by $skew_stages buffer stages"
+
 # Hold, with scan_en free as in the ECO, so that shift paths count. An
 # endpoint still short after one delay cell gets another in the next round.
 unset_case_analysis [get_ports scan_en]
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-    lassign [delay_hold_endpoints $eco_hold_margin $eco_hold_setup_floor $eco_hold_delay_cell] delayed kept
+    lassign [delay_hold_endpoints $eco_hold_margin $eco_hold_sram_margin \
+                                $eco_hold_setup_floor $eco_hold_delay_cell] delayed kept
     puts "eco: hold round $round, $delayed endpoints delayed, $kept left for their setup slack"
     if {$delayed == 0} {
         break

@@ -216,12 +216,12 @@ proc gate_scan_outputs {gate_master_name} {
 }
 
 # A delay cell ahead of each endpoint whose hold slack at the fast corner
-# is under the margin, with scan_en free so that the shift paths count
-# too, unless the endpoint's setup slack is under the floor. Each cell
-# drives that endpoint alone.
+# is under the margin, or under sram_margin at an SRAM pin, with scan_en
+# free so that the shift paths count too, unless the endpoint's setup
+# slack is under the floor. Each cell drives that endpoint alone.
 set ::eco_hold_count 0
 
-proc delay_hold_endpoints {margin setup_floor delay_master_name} {
+proc delay_hold_endpoints {margin sram_margin setup_floor delay_master_name} {
     global block
     set master [[ord::get_db] findMaster $delay_master_name]
     set inserted 0
@@ -230,10 +230,17 @@ proc delay_hold_endpoints {margin setup_floor delay_master_name} {
     # setup query or an edit to the netlist frees them (a crash in
     # Path::vertex when read after one).
     set ends {}
-    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-                     -endpoint_path_count 1 -slack_max $margin] {
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+                     -endpoint_path_count 1 -slack_max [expr {max($margin, $sram_margin)}]] {
         lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
+    # An output port has no cell; an SRAM pin takes the SRAM margin.
+    set ends [lmap entry $ends {
+        lassign $entry pin_name hold
+        set pin [get_pins -quiet $pin_name]
+        set cell [expr {$pin eq "" ? "" : [get_property [get_cells -of_objects $pin] ref_name]}]
+        expr {$hold < ([string match RM_IHPSG13_* $cell] ? $sram_margin : $margin) ? $entry : [continue]}
+    }]
     set found [lmap entry $ends {
         lassign $entry pin_name hold
         list $pin_name $hold [get_property [get_pins $pin_name] slack_max]
@@ -597,4 +604,282 @@ proc advance_sram_clocks {margin levels fanout_limit} {
         }
     }
     return $moved
+}
+
+# Drivers near their capacitance limit
+#
+# The explicit max_capacitance of each output pin in a Liberty file, as
+# a dict of cell/pin, with the library's default under "default".
+proc liberty_cap_limits {lib_file} {
+    set limits [dict create default 1e9]
+    set cell ""
+    set pin ""
+    set channel [open $lib_file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+        } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            dict set limits default $value
+        } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            dict set limits $cell/$pin $value
+        }
+    }
+    close $channel
+    return $limits
+}
+
+proc cap_limit {limits cell pin} {
+    if {[dict exists $limits $cell/$pin]} {
+        return [dict get $limits $cell/$pin]
+    }
+    return [dict get $limits default]
+}
+
+# A standard cell whose output net has more capacitance at the slow
+# corner than the given share of the pin's limit takes the next stronger
+# cell of its family (the name with a larger drive number, not barred by
+# DONT_USE_CELLS) whose limit the load fits under by that share. On B
+# after the edit stage of 5d03a2d, sign-off read 317.7 fF at the Q of
+# the tap register u_mf_bank.taps[102] and 303.2 fF at the Y of a NAND
+# against 300 fF; both nets run across the burst SRAM strip. Buffering
+# such a load (b0a1289) broke hold at the fast corner; a stronger cell
+# keeps the net as routed. Returns the resized cells.
+proc upsize_overloaded_drivers {lib_file share} {
+    global block
+    set limits [liberty_cap_limits $lib_file]
+    set barred $::env(DONT_USE_CELLS)
+    set scene [eco_slow_scene]
+    set resized {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set drivers [lmap it [$net getITerms] {expr {[$it getIoType] eq "OUTPUT" ? $it : [continue]}}]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set iterm [lindex $drivers 0]
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> family drive]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set limit [cap_limit $limits $cell $pin]
+        set cap [expr {[sta::Net_capacitance [get_nets [$net getName]] $scene max] * 1e12}]
+        if {$cap <= $share * $limit} {
+            continue
+        }
+        set choice ""
+        foreach stronger {2 3 4 8 16} {
+            if {$stronger <= $drive} {
+                continue
+            }
+            set candidate ${family}_$stronger
+            set master [[ord::get_db] findMaster $candidate]
+            set is_barred 0
+            foreach pattern $barred {
+                if {[string match $pattern $candidate]} {
+                    set is_barred 1
+                }
+            }
+            if {$master eq "NULL" || $is_barred} {
+                continue
+            }
+            if {$cap <= $share * [cap_limit $limits $candidate $pin]} {
+                set choice $master
+                break
+            }
+        }
+        if {$choice eq ""} {
+            puts [format "eco: %s/%s drives %.1f fF against %.1f fF, no stronger cell of %s" \
+                [$inst getName] $pin [expr {$cap * 1e3}] [expr {$limit * 1e3}] $family]
+            continue
+        }
+        $inst swapMaster $choice
+        lappend resized $inst
+        puts [format "eco: %s/%s drives %.1f fF against %.1f fF, from %s to %s" \
+            [$inst getName] $pin [expr {$cap * 1e3}] [expr {$limit * 1e3}] $cell [$choice getName]]
+    }
+    return $resized
+}
+
+# Useful skew at the capture registers
+#
+# A register whose setup slack at the slow corner is under the target
+# (ns), while the paths out of it have more than the needed delay to
+# spare beyond out_margin and its hold slack is over hold_margin, takes
+# its clock through a buffer (buffer_cell) that drives only such
+# registers of its leaf net. Further stages go ahead of that buffer,
+# each a delay cell or, where that is too much, another buffer, while a
+# register of the group is under the target, up to max_stages. A stage
+# that takes a register's outgoing slack under out_margin, its hold
+# slack under hold_margin or its clock past the latest register clock of
+# the tree is taken out again, so that the skew over the tree does not
+# grow. On B after the edit stage of 5d03a2d the 69 failing endpoints
+# were the matched-filter registers acc2 and v_re/v_im, whose outgoing
+# paths had 4.5 to 6.7 ns of slack, and trellis registers with 0.04 to
+# 1.5 ns.
+set ::eco_skew_count 0
+
+proc register_clock_iterm {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*df* $master]} {
+        return ""
+    }
+    set clock [$inst findITerm CLK]
+    return [expr {$clock eq "NULL" ? "" : $clock}]
+}
+
+proc pin_slack {pin_name which} {
+    set value [get_property [get_pins $pin_name] $which]
+    return [expr {$value eq "" ? 1e9 : $value}]
+}
+
+# Puts a cell of the master between the net and the iterms, at (x, y);
+# returns the cell.
+proc skew_stage {master net iterms x y} {
+    global block
+    set name "eco_skew_[incr ::eco_skew_count]"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    return $cell
+}
+
+proc remove_skew_stage {cell net} {
+    set out [[$cell findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+}
+
+# The first margin that a group breaks, or "" where it keeps them all;
+# the group's worst setup slack goes to the variable named by worst_name.
+proc skew_check {insts out_margin hold_margin latest worst_name} {
+    upvar $worst_name worst
+    set worst 1e9
+    set broken ""
+    foreach inst $insts {
+        set name [$inst getName]
+        set worst [expr {min($worst, [pin_slack $name/D slack_max])}]
+        if {$broken ne ""} {
+            continue
+        }
+        if {[pin_slack $name/Q slack_max] < $out_margin} {
+            set broken "outgoing slack at $name"
+        } elseif {[pin_slack $name/D slack_min] < $hold_margin} {
+            set broken "hold at $name"
+        } elseif {[get_property [get_pins $name/CLK] arrival_max_rise] > $latest} {
+            set broken "clock of $name past the latest"
+        }
+    }
+    return $broken
+}
+
+proc delay_capture_clocks {target out_margin hold_margin max_stages buffer_cell delay_cell} {
+    global block
+    set buffer_master [[ord::get_db] findMaster $buffer_cell]
+    set delay_master  [[ord::get_db] findMaster $delay_cell]
+    set latest 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    # Endpoint names first: a netlist edit or another query frees paths.
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
+                     -endpoint_path_count 1 -slack_max $target] {
+        lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    set groups [dict create]
+    foreach entry $ends {
+        lassign $entry pin_name slack
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [string range $pin_name [expr {$split + 1}] end] ne "D"} {
+            continue
+        }
+        set clock [register_clock_iterm $inst]
+        if {$clock eq "" || [$inst findITerm Q] eq "NULL"} {
+            continue
+        }
+        set need [expr {$target - $slack}]
+        set out [pin_slack $inst_name/Q slack_max]
+        set hold [pin_slack $pin_name slack_min]
+        set arrival [get_property [get_pins $inst_name/CLK] arrival_max_rise]
+        set room [expr {min($out - $out_margin, $latest - $arrival)}]
+        if {$room < $need || $hold < $hold_margin} {
+            puts [format "eco: skew at %s left (setup %.3f, out %.3f, hold %.3f, clock %.3f ns)" \
+                $inst_name $slack $out $hold $arrival]
+            continue
+        }
+        dict lappend groups [[$clock getNet] getName] $inst
+    }
+    set registers 0
+    set stages 0
+    dict for {net_name insts} $groups {
+        set net [$block findNet $net_name]
+        set clocks [lmap inst $insts {$inst findITerm CLK}]
+        set x 0
+        set y 0
+        foreach clock $clocks {
+            lassign [iterm_centre $clock] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set x [expr {$x / [llength $clocks]}]
+        set y [expr {$y / [llength $clocks]}]
+        # The buffer that drives the registers, then stages ahead of it
+        set first [skew_stage $buffer_master $net $clocks $x $y]
+        set broken [skew_check $insts $out_margin $hold_margin $latest worst]
+        if {$broken ne ""} {
+            remove_skew_stage $first $net
+            puts "eco: no skew on $net_name ($broken)"
+            continue
+        }
+        set head [$first findITerm A]
+        set count 1
+        while {$worst < $target && $count < $max_stages} {
+            set added ""
+            foreach master [list $delay_master $buffer_master] {
+                set cell [skew_stage $master $net [list $head] $x $y]
+                set broken [skew_check $insts $out_margin $hold_margin $latest trial]
+                if {$broken eq ""} {
+                    set added $cell
+                    set worst $trial
+                    break
+                }
+                remove_skew_stage $cell $net
+            }
+            if {$added eq ""} {
+                puts "eco: skew on $net_name stops at $count stages ($broken)"
+                break
+            }
+            set head [$added findITerm A]
+            incr count
+        }
+        incr registers [llength $insts]
+        incr stages $count
+        puts [format "eco: %d skew stages for %d registers of %s, worst setup %.3f ns" \
+            $count [llength $insts] $net_name $worst]
+    }
+    return [list $registers $stages]
 }

@@ -42,6 +42,14 @@ set eco_scan_out_gate   sg13g2_and2_2
 # After the stage of cb61984 it read -0.002 ns at that SCD pin, which
 # the stage had seen just over a margin of 0.08 ns before its routing.
 set eco_hold_margin      0.10
+# SRAM input pins take a wider margin (ns): their hold time follows the
+# slew at the SRAM's clock pin, which is known only once the stage has
+# routed that net. On B, a variant of the stage with other edits
+# rerouted the clock net of burst_buf0, whose pin the SRAM clock step
+# had moved up the tree; the slew there went from 0.161 to 0.291 ns at
+# the fast corner, the hold time from 0.328 to 0.424 ns, and hold at
+# A_ADDR[4] from +0.107 to -0.049 ns.
+set eco_hold_sram_margin 0.25
 set eco_hold_setup_floor 0.5
 set eco_hold_delay_cell  sg13g2_dlygate4sd1_1
 set eco_hold_rounds      3
@@ -51,8 +59,11 @@ set eco_hold_rounds      3
 set eco_chain_pattern rebuffer*
 
 # SRAM inputs with more slew than this at the slow corner (ns) get a
-# stronger driver. The SRAMs' limit is 0.595 ns.
-set eco_sram_in_slew  0.50
+# stronger driver. The SRAMs' limit is 0.595 ns. The stage's routing
+# moved slews at SRAM inputs by up to 0.1 ns on B: a variant read 0.60
+# to 0.62 ns at rev_buf0 and rev_buf1 A_DIN[4] and burst_buf1 A_DIN[8],
+# which the step had left under 0.50 ns before routing.
+set eco_sram_in_slew  0.45
 set eco_stronger_cell [dict create \
     sg13g2_inv_1 sg13g2_inv_4  sg13g2_inv_2 sg13g2_inv_4 \
     sg13g2_buf_1 sg13g2_buf_4  sg13g2_buf_2 sg13g2_buf_4]
@@ -66,3 +77,27 @@ set eco_stack_clearance 1.0
 # (edit_fixes.tcl, advance_sram_clocks).
 set eco_sram_read_margin  0.3
 set eco_sram_clock_levels 2
+
+# A driver whose output net has more than this share of the pin's
+# capacitance limit at the slow corner takes the next stronger cell of
+# its family (edit_fixes.tcl, upsize_overloaded_drivers). The share
+# leaves room for the nets that the stage routes again.
+set eco_drive_cap_share 0.9
+
+# Useful skew (edit_fixes.tcl, delay_capture_clocks): registers under
+# the target setup slack (ns) at the slow corner get a buffer in their
+# clock and up to this many stages in all, delay cells ahead of the
+# buffer, if their outgoing paths keep the margin (ns) and their hold
+# slack, at the fast corner, keeps its margin (ns). A buf_2 stage gave
+# about 0.09 ns at the slow corner on the ECO's database of B, where the
+# acc2 and v_re registers needed up to 0.33 ns. With a hold margin of
+# 0.12 ns the v_re registers, whose hold slack was 0.21 to 0.28 ns,
+# stopped at -0.143 ns of setup slack there. The hold rounds below leave
+# an endpoint alone whose setup slack is under their floor, so they do
+# not take back what the skew gives.
+set eco_skew_target     0.05
+set eco_skew_out_margin 0.3
+set eco_skew_hold_margin 0.08
+set eco_skew_stages     4
+set eco_skew_buffer     sg13g2_buf_2
+set eco_skew_delay_cell sg13g2_dlygate4sd1_1

@@ -313,4 +313,94 @@ check-reset and check-topmetal2 passed, so ``make signoff`` ended with
 started. The rebuild from committed files alone is thus shown for the
 flow of d74dfb6; the figures of B stand for it unchanged.
 
+7. Useful skew, stronger drivers and a touch-up stage
+=====================================================
+
+A probe on B's final database, with sign-off's parasitics, read for each
+of the 69 failing endpoints the slack of the paths out of its register
+and its hold slack. The matched-filter registers acc2, v_re and v_im had
+4.5 to 6.7 ns of setup slack on their outgoing paths and 0.21 to
+0.80 ns of hold slack at their inputs, so a later clock mends them; the
+trellis registers had 0.04 to 1.5 ns on their outgoing paths. The edit
+stage gains three things ahead of its hold step:
+
+- a driver whose output net has more than 90% of its capacitance
+  limit at the slow corner takes the next stronger cell of its family
+  (upsize_overloaded_drivers; 19 cells on B, tap registers among them);
+- useful skew (delay_capture_clocks): a register under 0.05 ns of setup
+  slack whose outgoing paths keep 0.3 ns and whose hold slack keeps
+  0.08 ns gets a buf_2 in its clock, shared with such registers of its
+  leaf, and up to three delay cells or buffers ahead of it, while no
+  register's clock passes the latest register clock of the tree;
+- SRAM inputs take a hold margin of 0.25 ns and a driver slew threshold
+  of 0.45 ns, since the stage's routing moves both.
+
+A touch-up stage (eco_touch.tcl, ``make touch``) follows the edit stage:
+it extracts the edit stage's routed database and repairs the hold,
+SRAM-input slew and capacitance misses that are left, with delay cells
+and stronger cells, routing only the nets that changed.
+
+Each variant ran on a scratch copy of B's ECO database, which is bit for
+bit that of the clean-clone rebuild of section 6. Tried and dropped on
+the way: moving a late clock leaf one level up the tree, to shorten the
+skew's late tail, moved its registers 0.45 to 0.6 ns earlier and broke
+hold at 22 of 30 leaves, and in a probe session without routing setup
+went to -6.40 ns; it was not kept.
+
+========================================  ====================  ====================  ====================
+Figure                                    5d03a2d (signed off)  edit stage, first     edit stage with SRAM
+                                                                variant               margins
+========================================  ====================  ====================  ====================
+Source                                    flow's final report   own extraction after  flow's final report
+                                                                the stage
+Registers given skew, buffer stages       none                  85, 72                85, 72
+Hold delay cells (three rounds)           165, 9, 1             182, 11, 1            328, 145, 62
+Setup WNS, TNS (func, slow)               -0.284, -6.09 ns      -0.14, -0.82 ns       -0.179, -1.050 ns
+Hold WNS (func, fast)                     +0.022 ns             -0.049 ns             -0.017 ns
+Capacitance and slew pins (slow)          1 and 0               0 and 3               0 and 1
+core_clk insertion, skew                  2.774, 0.775 ns       not measured          2.853, 0.854 ns
+Cell area                                 1,719,111 um2         not measured          1,725,331 um2
+========================================  ====================  ====================  ====================
+
+The first variant had neither SRAM margin. Its routing gave the clock
+net of burst_buf0, whose pin the SRAM clock step moves up the tree, 47 fF
+more than on B: the slew at A_CLK went from 0.161 to 0.291 ns at the fast
+corner, the SRAM's hold time from 0.328 to 0.424 ns, and hold at
+A_ADDR[4] from +0.107 to -0.049 ns. With the margins, hold was left at
+-0.017 ns at burst_buf0 A_ADDR[0] and -0.014 and -0.012 ns at the D pins
+of taps[93] and taps[102], two tap registers that the capacitance step
+had made stronger, fed from bb_cfg registers whose clocks come 0.3 ns
+earlier; slew was left at 0.60 ns at metric_b1 A_DIN[14]. The worst
+setup path is now u_mf_bank.taps[123] to acc1[44] (-0.179 ns), a tap
+register that drives 177 fF into a buf_2, and the useful skew left 29
+trellis registers unchanged for want of slack after them (the worst,
+u_bwd_rec.u_trellis.digit[23], at -0.14 ns). The skew's late end moved
+from 2.774 to 2.853 ns: the stage caps useful skew at the latest clock
+it sees before its routing, and routing added the rest.
+
+The touch-up stage then ran on that database (``make final views``,
+12 threads; 13 minutes from its extraction to its routed database). It
+made metric_b1's A_DIN[14] driver a buf_4 (0.601 ns of slew), found no
+load over 95% of a capacitance limit, and put 22 and then 2 delay cells
+ahead of 13 tap D pins, 7 tap SCD pins and 4 address pins of burst_buf0
+(margin 0.05 ns, scan_en free). 25 cells were new or moved and 24 nets
+were routed again, with no router violation and no antenna net left.
+The flow's final report, from the extraction of the hand-off views:
+
+========================================  ====================  ====================
+Figure (flow's final report)              5d03a2d (signed off)  edit and touch-up
+========================================  ====================  ====================
+Setup WNS, TNS (func, slow)               -0.284, -6.09 ns      -0.181, -1.057 ns
+Hold WNS (func and shift, fast)           +0.022 ns             +0.052 ns
+Capacitance and slew pins (slow)          1 and 0               0 and 0
+core_clk insertion, skew                  2.774, 0.775 ns       2.853, 0.854 ns
+Cells, cell area                          132,489, 1,719,111    132,963, 1,725,685
+                                          um2                   um2
+========================================  ====================  ====================
+
+Setup is not met: the worst path is still taps[123] to acc1[44]
+(-0.181 ns), then the trellis registers that the useful skew left. The
+clock-tree skew grew by 0.079 ns and stays open. This database is the
+one that ``make signoff`` now builds from the ECO onward.
+
 Picture: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d).

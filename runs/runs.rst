@@ -9,6 +9,7 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+4fbc84e    touch-up stage on B  -0.181    -1.06        +0.052    n/a       0      1,725,685   Edits after the ECO
 d74dfb6    make signoff, clone  -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the ECO
 b0a1289    edit stage on B      -0.273    -3.77        -0.051    n/a       0      1,725,153   Edits after the ECO
 5d03a2d    edit stage on B      -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the ECO
@@ -62,6 +63,9 @@ recorded in "Run record: look-ahead of the phase reference".
 The row of d74dfb6 is ``make signoff`` run as one command in a clean
 clone (12 threads, 5 hours 10 minutes); its stage databases equal B's
 bit for bit, and its figures are ``signoff run``'s.
+The clean-clone CI runs of commits 29a2d8c and 4fbc84e (``.ci/run``,
+THREADS=3, beside the sign-off run of the touch-up stage) each passed
+all six checks.
 The clean-clone CI run of commit 4c34319, with the test-mode steps of
 the bench, passed all six checks (THREADS=3, beside a sign-off run).
 The clean-clone CI run of commit f193d84, with the new scaling burst, passed

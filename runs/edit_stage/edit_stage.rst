@@ -403,4 +403,20 @@ Setup is not met: the worst path is still taps[123] to acc1[44]
 clock-tree skew grew by 0.079 ns and stays open. This database is the
 one that ``make signoff`` now builds from the ECO onward.
 
-Picture: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d).
+``signoff run --record`` with every check then ran on this database
+(12 threads, about 95 minutes, its drc 5,438 s). It gave SIGNOFF OPEN:
+26 checks passed and size and slack stayed open. Setup was -0.18101 ns
+at u_mf_bank.taps[123] Q to acc1[44], 24 of 13,096 endpoints missing by
+1.057 ns in all; hold +0.052 ns at the fast corner (u_mf_bank.taps[187]
+SCD, shift and func); electrical passed, with no pin over a slew,
+capacitance or fanout limit; static IR drop VSS 0.14% and VDD 0.11%;
+DRC, LVS, antennas and clock-pin slew passed. It wrote
+``runs/signoff.csv``. Own checks: check-clock-tree failed (core_clk
+insertion 2.853 ns, skew 0.854 ns against 0.6 ns), and check-scan,
+check-reset (on the RTL and the hand-off netlist) and check-topmetal2
+passed.
+
+Pictures: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d) and
+``routed_b_touch.png`` (B after the touch-up stage of 4fbc84e), each the
+flow's routed picture of its final database, scaled to 900 pixels wide
+by ImageMagick's convert.

@@ -198,7 +198,7 @@ $(BUILD_DIR)/5_5_edit.odb: $(STAMPS)/edit.sha
 touch: $(BUILD_DIR)/5_6_touch.odb
 
 $(STAMPS)/touch.sha: $(BUILD_DIR)/5_5_edit.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/touch_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/touch_settings.tcl flow/edit_fixes.tcl flow/eco_touch.tcl)
+	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/touch_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/touch_settings.tcl flow/edit_fixes.tcl flow/touch_fixes.tcl flow/eco_touch.tcl)
 
 $(BUILD_DIR)/5_6_touch.odb: $(STAMPS)/touch.sha
 	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch_extract.slow.log flow/touch_extract.tcl

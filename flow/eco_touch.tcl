@@ -5,9 +5,13 @@
 # The edit stage times its edits before its own routing, on parasitics
 # of the ECO's database; the nets it routes again come out with other
 # loads and slews. This stage reads the edit stage's database with its
-# own extraction and repairs what is left: hold at the fast corner with
-# delay cells, slew at SRAM inputs and loads near a capacitance limit
-# with stronger cells (edit_fixes.tcl). Only the new and resized cells
+# own extraction and repairs what is left: slew at SRAM inputs and loads
+# near a capacitance limit with stronger cells (edit_fixes.tcl); the
+# clock window of the own clock-tree check, by far clock buffers moved to
+# a nearer sibling of their driver, useful skew taken back to the latest
+# clock of the tree and early sinks given stages of their own; setup
+# with stronger cells on the failing paths (touch_fixes.tcl); and hold
+# at the fast corner with delay cells. Only the new and resized cells
 # are placed, and only the nets that changed are routed again.
 
 set build       $::env(BUILD_DIR)
@@ -20,6 +24,7 @@ source flow/touch_settings.tcl
 source flow/open.tcl
 source flow/eco_nets.tcl
 source flow/edit_fixes.tcl
+source flow/touch_fixes.tcl
 
 source flow/corner_rc.tcl
 source_corner_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -46,6 +51,68 @@ set upsized [upsize_overloaded_drivers $stdcell_lib $touch_drive_cap_share]
 puts "touch: [llength $upsized] drivers near their capacitance limit resized"
 set resized [concat $resized $upsized]
 
+# The clock window, with the clocks as the stage reads them
+proc report_clock_window {tag} {
+    set arrivals [lmap entry [core_clock_sinks] {lindex $entry 1}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts [format "touch: core_clk %s: %d sinks, %.3f to %.3f ns, skew %.3f ns" \
+        $tag [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+}
+report_clock_window "from the edit stage"
+
+# Worst setup (slow) and hold (fast) over the paths themselves: after
+# the netlist edits below, OpenSTA's design-wide worst slack (report_wns)
+# read -9.0 ns on B where no path had less than -0.18 ns.
+proc report_worst_paths {tag} {
+    foreach {delay scene} {max slow min fast} {
+        set worst 1e9
+        foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        puts [format "touch: %s, worst %s slack %.3f ns (%s)" $tag [expr {$delay eq "max" ? "setup" : "hold"}] $worst $scene]
+    }
+}
+set reparented [reparent_far_clock_buffers $touch_far_clock_distance $touch_far_clock_share \
+                    $eco_clock_fanout $touch_far_clock_hold $touch_far_clock_setup]
+puts "touch: $reparented far clock buffers moved to a nearer driver"
+
+# A connection that changes, even one that a trial above made and took
+# back, drops the net's extracted parasitics in OpenSTA, and the net then
+# reads as if it had no wire: on B the leaf of the bb_cfg registers read
+# 2.64 ns in place of 2.78 ns after a trial on its driver's net. Read
+# again, the extraction holds for every net but the moved buffers'
+# (whose old pins it names: STA-1651).
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_5_edit_$corner.spef
+}
+
+# Ceiling: the latest clock outside the skew stages; floor below it
+set ceiling 0
+foreach entry [core_clock_sinks] {
+    lassign $entry iterm arrival
+    set driver [net_driver_inst [$iterm getNet]]
+    if {($driver eq "" || ![string match eco_skew_* [$driver getName]]) && $arrival > $ceiling} {
+        set ceiling $arrival
+    }
+}
+set floor [expr {$ceiling - ($touch_skew_limit - $touch_skew_margin)}]
+puts [format "touch: clock window %.3f to %.3f ns" $floor $ceiling]
+puts "touch: [cap_skew_chains $ceiling] skew stages taken out"
+report_clock_window "after the skew stages"
+
+lassign [lift_early_clocks $floor $ceiling $touch_lift_out_margin $touch_lift_hold_margin \
+             $touch_lift_sram_hold_margin $touch_lift_stages $touch_lift_buffer \
+             $eco_skew_delay_cell] lifted lift_stages unlifted
+puts "touch: $lifted early sinks lifted by $lift_stages stages, $unlifted left"
+report_clock_window "after the lift"
+
+set sized [upsize_failing_paths $touch_size_target $touch_size_rounds $touch_size_tries \
+               $touch_size_gain $touch_hold_margin]
+puts "touch: [llength $sized] cells on failing paths made stronger"
+set resized [concat $resized $sized]
+report_worst_paths "after the sizing"
+
 # The edit stage's delay cells hold the names eco_hold_1 and up, and
 # a name in use makes no cell: count on from the highest.
 foreach inst [$block getInsts] {
@@ -63,9 +130,7 @@ for {set round 1} {$round <= $touch_hold_rounds} {incr round} {
     }
 }
 set_case_analysis 0 [get_ports scan_en]
-report_wns
-report_tns
-report_worst_slack -min
+report_worst_paths "after the hold rounds"
 
 # Only the new and resized cells move.
 set resized_names [lmap inst $resized {$inst getName}]

@@ -23,3 +23,51 @@ set touch_sram_in_slew 0.55
 # Output nets over this share of their driver's capacitance limit at the
 # slow corner take a stronger cell, as in the edit stage.
 set touch_drive_cap_share 0.95
+
+# Far clock buffers (touch_fixes.tcl, reparent_far_clock_buffers): a
+# clock buffer more than this far (um) from its driver moves to a
+# sibling of the driver nearer than this share of that distance, if the
+# registers below keep the hold margin after them (ns, fast) and the
+# setup margin at their inputs (ns, slow). The hold rounds below repair
+# what the move leaves under their margin: with a margin of 0.10 ns here
+# the bb_cfg leaf of B stayed 280 um from its driver (hold 0.038 ns after
+# bb_cfg[143]) and kept the tree's latest clock, 2.78 ns, after routing.
+set touch_far_clock_distance 150
+set touch_far_clock_share    0.25
+set touch_far_clock_hold     0.0
+set touch_far_clock_setup    0.30
+
+# The clock window: the own clock-tree check allows 0.6 ns of skew over
+# every register and SRAM clock pin at the slow corner. Its ceiling is
+# the latest clock outside the edit stage's skew stages, which lose
+# their first stages while past it; its floor lies the skew limit less
+# the margin (ns) below, for the changes that the stage's own routing
+# brings. The edit stage of 4fbc84e capped its skew at the latest clock
+# that it read before routing (2.78 ns) and the routed skew stages
+# reached 2.85 ns.
+set touch_skew_limit  0.6
+set touch_skew_margin 0.05
+
+# Early sinks lifted to the floor (touch_fixes.tcl, lift_early_clocks):
+# margins (ns) on the setup slack after each sink, on the hold slack at
+# its inputs and at an SRAM's inputs, and the stages allowed.
+# The first stage is a buf_4, which keeps the slew at an SRAM's clock pin
+# near that of the tree's buffers, since the SRAM's hold time follows it.
+# With the edit stage's SRAM margin of 0.25 ns none of the five SRAMs
+# clocked before the floor on B could be lifted (hold 0.17 to 0.18 ns at
+# their inputs after the stage); the hold rounds below take their inputs
+# to the touch-up's hold margin.
+set touch_lift_out_margin       0.10
+set touch_lift_hold_margin      0.10
+set touch_lift_sram_hold_margin 0.15
+set touch_lift_stages           3
+set touch_lift_buffer           sg13g2_buf_4
+
+# Stronger cells on paths under the target setup slack (ns, slow):
+# rounds, cells tried a path in order of their stage delay, the least
+# gain (ns) that keeps a change, and the hold margin (ns, fast) that a
+# change may not take hold under.
+set touch_size_target 0.05
+set touch_size_rounds 4
+set touch_size_tries  6
+set touch_size_gain   0.005

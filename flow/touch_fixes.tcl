@@ -1,0 +1,551 @@
+# ------------------------------------------------------------------
+# touch_fixes.tcl   clock window and path sizing for the touch-up stage
+# ------------------------------------------------------------------
+#
+# Procedures for eco_touch.tcl, with the settings of touch_settings.tcl,
+# beside those of edit_fixes.tcl. Each works on the open database through
+# odb, times its edits on the stage's extracted parasitics (a new net has
+# its pins' capacitance only until the stage routes it) and reports what
+# it changed.
+
+# Clock arrival (slow, late, rising) at an iterm, or "" where it has none
+proc iterm_arrival {iterm} {
+    set value [get_property [iterm_sta_pin $iterm] arrival_max_rise]
+    return $value
+}
+
+# Clock sinks of core_clk: {iterm arrival} for every register and SRAM
+# clock pin on the clock's tree, as the own clock-tree check counts them.
+proc core_clock_sinks {} {
+    global block
+    set sinks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![is_clock_sink $iterm]} {
+                continue
+            }
+            set pin [iterm_sta_pin $iterm]
+            set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+            if {"core_clk" ni $clocks} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne ""} {
+                lappend sinks [list $iterm $arrival]
+            }
+        }
+    }
+    return $sinks
+}
+
+# A buffer or delay cell of the clock tree
+proc is_stage_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+# Register and SRAM instances below a net of the clock tree, through
+# buffers and delay cells
+proc sinks_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_clock_sink $iterm]} {
+                lappend found $inst
+            } elseif {[is_stage_cell $inst] && [[$iterm getMTerm] getName] eq "A"} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc input_fanout {net} {
+    return [llength [lmap it [$net getITerms] {expr {[$it getIoType] eq "INPUT" ? $it : [continue]}}]]
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Worst setup slack (slow) out of a sink and worst hold slack (fast) at
+# its data inputs; for an SRAM, over its read-data outputs and its
+# inputs, with the SRAM's own hold margin.
+proc sink_margins {inst} {
+    set out 1e9
+    set hold 1e9
+    set name [$inst getName]
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [iterm_sta_pin $iterm]
+            set which [expr {[$iterm getIoType] eq "OUTPUT" ? "slack_max" : "slack_min"}]
+            set value [get_property $pin $which]
+            if {$value eq "" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+                continue
+            }
+            if {$which eq "slack_max"} {
+                set out [expr {min($out, $value)}]
+            } else {
+                set hold [expr {min($hold, $value)}]
+            }
+        }
+        return [list $out $hold 1]
+    }
+    foreach pin_name {Q QN} {
+        if {[$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+            set out [expr {min($out, [pin_slack $name/$pin_name slack_max])}]
+        }
+    }
+    foreach pin_name {D SCD} {
+        if {[$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+            set hold [expr {min($hold, [pin_slack $name/$pin_name slack_min])}]
+        }
+    }
+    return [list $out $hold 0]
+}
+
+# ------------------------------------------------------------------
+# Far clock buffers
+# ------------------------------------------------------------------
+#
+# A clock buffer whose driver, another clock buffer, stands more than
+# the distance (um) away, while a sibling of that driver (a buffer on
+# the same parent net, so at the same level of the tree) stands at less
+# than the share of that distance and has room under the fanout limit,
+# takes its input from that sibling. The move is undone where a register
+# below then has less than the hold margin (ns, fast) on the paths out
+# of it or less than the setup margin (ns, slow) at its data input. On B
+# after the stage of 4fbc84e the leaf buffer of seven bb_cfg registers
+# hung on a buffer 265 um away, beside a sibling 14 um away, and clocked
+# them at 2.78 ns, 0.13 ns after any other leaf.
+proc reparent_far_clock_buffers {distance_limit share fanout_limit hold_margin setup_margin} {
+    global block dbu
+    set moved 0
+    set limit [expr {$distance_limit * $dbu}]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![is_clock_buffer $inst]} {
+            continue
+        }
+        set in [[$inst findITerm A] getNet]
+        if {$in eq "NULL" || [$in getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver_inst $in]
+        if {$driver eq "" || ![is_clock_buffer $driver]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance > $limit} {
+            lappend candidates [list $inst $driver $distance]
+        }
+    }
+    foreach entry $candidates {
+        lassign $entry inst driver distance
+        set in [[$inst findITerm A] getNet]
+        set parent [[$driver findITerm A] getNet]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance [expr {$share * $distance}]
+        foreach iterm [$parent getITerms] {
+            set sibling [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || $sibling eq $driver || ![is_clock_buffer $sibling]} {
+                continue
+            }
+            set out [[$sibling findITerm X] getNet]
+            if {$out eq "NULL" || [input_fanout $out] >= $fanout_limit} {
+                continue
+            }
+            lassign [$sibling getLocation] sx sy
+            set sibling_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$sibling_distance < $best_distance} {
+                set best $out
+                set best_distance $sibling_distance
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set clock_pin [$inst findITerm A]
+        set before [iterm_arrival $clock_pin]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        set after [iterm_arrival $clock_pin]
+        set broken ""
+        foreach sink [sinks_below [[$inst findITerm X] getNet]] {
+            lassign [sink_margins $sink] out hold is_sram
+            set setup [expr {$is_sram ? 1e9 : [pin_slack [$sink getName]/D slack_max]}]
+            set downstream [expr {$is_sram ? 1e9 : [pin_slack [$sink getName]/Q slack_min]}]
+            if {$downstream < $hold_margin} {
+                set broken [format "hold %.3f ns after %s" $downstream [$sink getName]]
+                break
+            }
+            if {$setup < $setup_margin} {
+                set broken [format "setup %.3f ns at %s" $setup [$sink getName]]
+                break
+            }
+        }
+        if {$broken ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect $in
+            puts [format "touch: %s stays on %s (%s)" [$inst getName] [$in getName] $broken]
+            continue
+        }
+        incr moved
+        puts [format "touch: %s from %s, %.0f um away, to %s, %.0f um away (input clock %.3f to %.3f ns)" \
+            [$inst getName] [$in getName] [expr {$distance / double($dbu)}] [$best getName] \
+            [expr {$best_distance / double($dbu)}] $before $after]
+    }
+    return $moved
+}
+
+# ------------------------------------------------------------------
+# Useful skew held inside the clock window
+# ------------------------------------------------------------------
+#
+# The edit stage's skew stages (eco_skew_*) form chains from a leaf net
+# to a group of registers. While a group's latest clock is past the
+# ceiling (ns), the chain loses its first stage, whose loads go back to
+# the leaf net. Returns the number of stages taken out.
+proc skew_chain_heads {} {
+    global block
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {![string match eco_skew_* [$inst getName]]} {
+            continue
+        }
+        set driver [net_driver_inst [[$inst findITerm A] getNet]]
+        if {$driver eq "" || ![string match eco_skew_* [$driver getName]]} {
+            lappend heads $inst
+        }
+    }
+    return $heads
+}
+
+proc latest_below {net} {
+    set latest 0
+    foreach sink [sinks_below $net] {
+        set clock [expr {[string match RM_IHPSG13_* [[$sink getMaster] getName]] ? "A_CLK" : "CLK"}]
+        set arrival [iterm_arrival [$sink findITerm $clock]]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+proc cap_skew_chains {ceiling} {
+    set removed 0
+    foreach head [skew_chain_heads] {
+        while {$head ne ""} {
+            set leaf [[$head findITerm A] getNet]
+            set out  [[$head findITerm X] getNet]
+            set latest [latest_below $out]
+            if {$latest <= $ceiling} {
+                break
+            }
+            set next ""
+            foreach iterm [$out getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [string match eco_skew_* [[$iterm getInst] getName]]} {
+                    set next [$iterm getInst]
+                }
+            }
+            set name [$head getName]
+            remove_skew_stage $head $leaf
+            incr removed
+            puts [format "touch: skew stage %s taken out (clock %.3f ns past %.3f ns)" $name $latest $ceiling]
+            set head $next
+        }
+    }
+    return $removed
+}
+
+# ------------------------------------------------------------------
+# Early clocks lifted into the window
+# ------------------------------------------------------------------
+#
+# Sinks whose clock arrives before the floor (ns, slow) take their clock
+# through stages of their own, grouped by clock net: a buffer that
+# drives them, then delay cells or buffers ahead of it, until each is at
+# the floor or the stages reach max_stages. A stage that takes a sink's
+# outgoing setup slack under out_margin, its hold slack under
+# hold_margin (sram_hold_margin at an SRAM's inputs) or its clock past
+# the ceiling is taken out again. Returns {sinks stages}.
+set ::touch_lift_count 0
+
+proc lift_stage {master net iterms x y} {
+    global block
+    set name "touch_lift_[incr ::touch_lift_count]"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    return $cell
+}
+
+proc lift_check {iterms floor ceiling out_margin hold_margin sram_hold_margin lowest_name} {
+    upvar $lowest_name lowest
+    set lowest 1e9
+    foreach iterm $iterms {
+        set arrival [iterm_arrival $iterm]
+        set lowest [expr {min($lowest, $arrival)}]
+        if {$arrival > $ceiling} {
+            return [format "clock of %s at %.3f ns" [[$iterm getInst] getName] $arrival]
+        }
+        lassign [sink_margins [$iterm getInst]] out hold is_sram
+        if {$out < $out_margin} {
+            return [format "setup %.3f ns after %s" $out [[$iterm getInst] getName]]
+        }
+        if {$hold < ($is_sram ? $sram_hold_margin : $hold_margin)} {
+            return [format "hold %.3f ns at %s" $hold [[$iterm getInst] getName]]
+        }
+    }
+    return ""
+}
+
+proc lift_early_clocks {floor ceiling out_margin hold_margin sram_hold_margin max_stages buffer_cell delay_cell} {
+    set buffer_master [[ord::get_db] findMaster $buffer_cell]
+    set delay_master  [[ord::get_db] findMaster $delay_cell]
+    set groups [dict create]
+    foreach entry [core_clock_sinks] {
+        lassign $entry iterm arrival
+        if {$arrival < $floor} {
+            dict lappend groups [[$iterm getNet] getName] $iterm
+        }
+    }
+    set lifted 0
+    set stages 0
+    set left 0
+    global block
+    dict for {net_name iterms} $groups {
+        set net [$block findNet $net_name]
+        # Sinks that break a margin with the first stage leave the group.
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [iterm_centre $iterm] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        set first [lift_stage $buffer_master $net $iterms $x $y]
+        set broken [lift_check $iterms $floor $ceiling $out_margin $hold_margin $sram_hold_margin lowest]
+        if {$broken ne ""} {
+            remove_skew_stage $first $net
+            puts "touch: no lift on $net_name ($broken)"
+            incr left [llength $iterms]
+            continue
+        }
+        set head [$first findITerm A]
+        set count 1
+        while {$lowest < $floor && $count < $max_stages} {
+            set added ""
+            foreach master [list $buffer_master $delay_master] {
+                set cell [lift_stage $master $net [list $head] $x $y]
+                set broken [lift_check $iterms $floor $ceiling $out_margin $hold_margin $sram_hold_margin trial]
+                if {$broken eq ""} {
+                    set added $cell
+                    set lowest $trial
+                    break
+                }
+                remove_skew_stage $cell $net
+            }
+            if {$added eq ""} {
+                break
+            }
+            set head [$added findITerm A]
+            incr count
+        }
+        incr lifted [llength $iterms]
+        incr stages $count
+        puts [format "touch: %d lift stages for %d sinks of %s, earliest now %.3f ns%s" \
+            $count [llength $iterms] $net_name $lowest \
+            [expr {$lowest < $floor ? " (short of the floor: $broken)" : ""}]]
+    }
+    return [list $lifted $stages $left]
+}
+
+# ------------------------------------------------------------------
+# Stronger cells on failing paths
+# ------------------------------------------------------------------
+#
+# For each endpoint under the target setup slack (slow), the cells of its
+# worst path are tried in order of their stage delay (the cell and the
+# wire after it): each takes the next stronger cell of its family (the
+# launching register too) and keeps it where the endpoint's slack grows
+# by at least the gain (ns) while, on the paths through the cell's
+# outputs and its inputs' drivers (sizing_watch), setup (slow) keeps the
+# target or does not fall and hold (fast) keeps the margin (ns) or does
+# not fall. The placer then makes the bigger cells' places legal and the
+# stage routes their nets again. On B after the stage of 4fbc84e the
+# worst path started at a tap register of drive 1 with 177 fF on its
+# output (1.09 ns) into a buf_2 with 260 fF (0.95 ns).
+proc stronger_master {cell} {
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> family drive]} {
+        return ""
+    }
+    foreach stronger {2 3 4 8 16} {
+        if {$stronger <= $drive} {
+            continue
+        }
+        set candidate ${family}_$stronger
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} {
+                set barred 1
+            }
+        }
+        set master [[ord::get_db] findMaster $candidate]
+        if {$master ne "NULL" && !$barred} {
+            return $master
+        }
+    }
+    return ""
+}
+
+# The pins whose paths a stronger cell changes: its outputs, whose
+# paths get faster (hold), and the drivers of its inputs, whose loads
+# grow (setup). OpenSTA's design-wide worst slack is not read here: after
+# the netlist edits of this stage it read -9.0 ns on B where no path
+# had less than -0.18 ns.
+proc sizing_watch {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lappend pins [iterm_sta_pin $iterm]
+        } elseif {[$iterm getIoType] eq "INPUT"} {
+            foreach other [$net getITerms] {
+                if {[$other getIoType] eq "OUTPUT"} {
+                    lappend pins [iterm_sta_pin $other]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# {setup hold} slack (ns) through each pin
+proc watch_slacks {pins} {
+    return [lmap pin $pins {
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        list [expr {$setup eq "" ? 1e9 : $setup}] [expr {$hold eq "" ? 1e9 : $hold}]
+    }]
+}
+
+proc upsize_failing_paths {target rounds tries gain hold_margin} {
+    global block
+    set resized [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # Paths are read in full before any edit (a netlist edit frees them).
+        set work {}
+        foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                         -endpoint_path_count 1 -slack_max $target] {
+            set endpoint [get_full_name [get_property $end endpoint]]
+            set stages {}
+            set previous ""
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {[get_property $pin direction] eq "output" && $previous ne ""} {
+                    lappend stages [list [get_full_name [get_cells -of_objects $pin]] $arrival $previous]
+                }
+                set previous $arrival
+            }
+            # Stage delay: from the cell's input to the next cell's input
+            set delays {}
+            set count [llength $stages]
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $stages $i] cell out_arrival in_arrival
+                set next_arrival [expr {$i + 1 < $count ? [lindex $stages [expr {$i + 1}] 2] : $out_arrival}]
+                lappend delays [list $cell [expr {$next_arrival - $in_arrival}]]
+            }
+            lappend work [list $endpoint [get_property $end slack] [lsort -real -decreasing -index 1 $delays]]
+        }
+        set changed 0
+        set this_round [dict create]
+        foreach item $work {
+            lassign $item endpoint start_slack delays
+            set tried 0
+            foreach entry $delays {
+                if {$tried >= $tries} {
+                    break
+                }
+                lassign $entry cell_name delay
+                set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+                if {$inst eq "NULL" || [dict exists $this_round $cell_name]} {
+                    continue
+                }
+                set old [$inst getMaster]
+                set new [stronger_master [$old getName]]
+                if {$new eq ""} {
+                    continue
+                }
+                incr tried
+                set watched [sizing_watch $inst]
+                set slack [pin_slack $endpoint slack_max]
+                set before [watch_slacks $watched]
+                $inst swapMaster $new
+                set new_slack [pin_slack $endpoint slack_max]
+                set after [watch_slacks $watched]
+                set broken [expr {$new_slack - $slack < $gain}]
+                foreach old_pair $before new_pair $after {
+                    lassign $old_pair old_setup old_hold
+                    lassign $new_pair new_setup new_hold
+                    if {($new_setup < $old_setup - 1e-4 && $new_setup < $target)
+                        || ($new_hold < $old_hold - 1e-4 && $new_hold < $hold_margin)} {
+                        set broken 1
+                    }
+                }
+                if {$broken} {
+                    $inst swapMaster $old
+                    continue
+                }
+                dict set this_round $cell_name 1
+                dict set resized $cell_name $inst
+                incr changed
+                puts [format "touch: %s from %s to %s, %s slack %.3f to %.3f ns (stage %.3f ns)" \
+                    $cell_name [$old getName] [$new getName] $endpoint $slack $new_slack $delay]
+            }
+        }
+        puts [format "touch: sizing round %d, %d cells stronger" $round $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [dict values $resized]
+}

@@ -967,9 +967,14 @@ static IR drop limit is 2% per supply net.
 
 ``core_clk`` enters at the south-west and reaches the centre on a trunk.
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns at the slow corner,
-measured over every register and SRAM clock pin. No useful skew is planned on
-the SRAM clocks, and SRAM input hold (up to 1.05 ns on DIN at the slow corner)
-is met with delay cells.
+measured over every register and SRAM clock pin. Useful skew stays inside that
+window: the flow's edit stage takes the clocks of SRAMs with late read paths
+from higher in the tree and delays the clocks of failing capture registers
+that have slack after them, and its touch-up stage takes useful skew back to
+the latest clock of the tree and gives the earliest register and SRAM clock
+pins delay stages of their own (run record "Edits after the timing ECO on B").
+SRAM input hold (up to 1.05 ns on DIN at the slow corner) is met with delay
+cells.
 
 Revision B
 ==========

@@ -66,8 +66,12 @@ set touch_lift_buffer           sg13g2_buf_4
 # Stronger cells on paths under the target setup slack (ns, slow):
 # rounds, cells tried a path in order of their stage delay, the least
 # gain (ns) that keeps a change, and the hold margin (ns, fast) that a
-# change may not take hold under.
-set touch_size_target 0.05
+# change may not take hold under. The target leaves room for the
+# stage's own routing: with a target of 0.05 ns, B of c5e486d kept one
+# endpoint, u_mf_bank.acc2[63], at -0.056 ns on the flow's final report,
+# launched by a tap register of drive 1 with 216 fF on its output that
+# the stage had not tried, since it read that path above the target.
+set touch_size_target 0.15
 set touch_size_rounds 4
 set touch_size_tries  6
 set touch_size_gain   0.005

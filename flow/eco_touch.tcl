@@ -103,7 +103,7 @@ report_clock_window "after the skew stages"
 
 lassign [lift_early_clocks $floor $ceiling $touch_lift_out_margin $touch_lift_hold_margin \
              $touch_lift_sram_hold_margin $touch_lift_stages $touch_lift_buffer \
-             $eco_skew_delay_cell] lifted lift_stages unlifted
+             $eco_skew_delay_cell $touch_lift_radius] lifted lift_stages unlifted
 puts "touch: $lifted early sinks lifted by $lift_stages stages, $unlifted left"
 report_clock_window "after the lift"
 

@@ -136,8 +136,8 @@ proc sink_margins {inst} {
 # below then has less than the hold margin (ns, fast) on the paths out
 # of it or less than the setup margin (ns, slow) at its data input. On B
 # after the stage of 4fbc84e the leaf buffer of seven bb_cfg registers
-# hung on a buffer 265 um away, beside a sibling 14 um away, and clocked
-# them at 2.78 ns, 0.13 ns after any other leaf.
+# hung on a buffer 280 um away, with a sibling of that buffer 19 um
+# away, and clocked them at 2.78 ns, 0.13 ns after any other leaf.
 proc reparent_far_clock_buffers {distance_limit share fanout_limit hold_margin setup_margin} {
     global block dbu
     set moved 0
@@ -292,7 +292,12 @@ proc cap_skew_chains {ceiling} {
 # the floor or the stages reach max_stages. A stage that takes a sink's
 # outgoing setup slack under out_margin, its hold slack under
 # hold_margin (sram_hold_margin at an SRAM's inputs) or its clock past
-# the ceiling is taken out again. Returns {sinks stages}.
+# the ceiling is taken out again. Sinks of one net more than the radius
+# (um) apart get stages of their own. Returns {sinks stages left}.
+#
+# lift_stage and lift_check follow skew_stage and skew_check of
+# edit_fixes.tcl, under names and margins of their own: edit_fixes.tcl is
+# an input of the edit stage, which a change there would run again.
 set ::touch_lift_count 0
 
 proc lift_stage {master net iterms x y} {
@@ -332,21 +337,57 @@ proc lift_check {iterms floor ceiling out_margin hold_margin sram_hold_margin lo
     return ""
 }
 
-proc lift_early_clocks {floor ceiling out_margin hold_margin sram_hold_margin max_stages buffer_cell delay_cell} {
+# Clusters of iterms, each within the radius (um, Manhattan) of its
+# first iterm, taken in order of x
+proc iterm_clusters {iterms radius} {
+    global dbu
+    set limit [expr {$radius * $dbu}]
+    set placed [lsort -integer -index 1 [lmap iterm $iterms {list $iterm {*}[iterm_centre $iterm]}]]
+    set clusters {}
+    foreach entry $placed {
+        lassign $entry iterm x y
+        set found -1
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            lassign [lindex $clusters $i 0] sx sy
+            if {abs($x - $sx) + abs($y - $sy) <= $limit} {
+                set found $i
+                break
+            }
+        }
+        if {$found < 0} {
+            lappend clusters [list [list $x $y] [list $iterm]]
+        } else {
+            set members [lindex $clusters $found 1]
+            lappend members $iterm
+            lset clusters $found 1 $members
+        }
+    }
+    return [lmap cluster $clusters {lindex $cluster 1}]
+}
+
+proc lift_early_clocks {floor ceiling out_margin hold_margin sram_hold_margin max_stages buffer_cell delay_cell radius} {
     set buffer_master [[ord::get_db] findMaster $buffer_cell]
     set delay_master  [[ord::get_db] findMaster $delay_cell]
-    set groups [dict create]
+    set by_net [dict create]
     foreach entry [core_clock_sinks] {
         lassign $entry iterm arrival
         if {$arrival < $floor} {
-            dict lappend groups [[$iterm getNet] getName] $iterm
+            dict lappend by_net [[$iterm getNet] getName] $iterm
+        }
+    }
+    # A stage drives only sinks near each other: its wire is not known
+    # until the stage routes it.
+    set groups {}
+    dict for {net_name iterms} $by_net {
+        foreach cluster [iterm_clusters $iterms $radius] {
+            lappend groups $net_name $cluster
         }
     }
     set lifted 0
     set stages 0
     set left 0
     global block
-    dict for {net_name iterms} $groups {
+    foreach {net_name iterms} $groups {
         set net [$block findNet $net_name]
         # Sinks that break a margin with the first stage leave the group.
         set x 0

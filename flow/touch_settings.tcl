@@ -62,6 +62,12 @@ set touch_lift_hold_margin      0.10
 set touch_lift_sram_hold_margin 0.15
 set touch_lift_stages           3
 set touch_lift_buffer           sg13g2_buf_4
+# Sinks of one clock net more than this apart (um, Manhattan, from the
+# first of a cluster) get stages of their own. On B of 6398ece one buf_4
+# drove four read-data registers of metric_b1, rev_buf0 and rev_buf1
+# from one level-5 net, and sign-off read 178.9 ps of slew at their
+# clock pins at the typical corner against 150 ps.
+set touch_lift_radius           40
 
 # Stronger cells on paths under the target setup slack (ns, slow):
 # rounds, cells tried a path in order of their stage delay, the least

@@ -9,6 +9,10 @@ reached.
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
 Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+2a0cca2    touch-up stage on B  +0.011    0            +0.065    n/a       0      1,729,684   Edits after the ECO
+6398ece    touch-up stage on B  +0.011    0            +0.065    n/a       0      1,729,089   Edits after the ECO
+c5e486d    touch-up stage on B  -0.056    -0.056       +0.064    n/a       0      1,727,171   Edits after the ECO
+0224f71+   touch-up variant     -0.055    -0.220       +0.063    n/a       0      1,726,717   Edits after the ECO
 4fbc84e    touch-up stage on B  -0.181    -1.06        +0.052    n/a       0      1,725,685   Edits after the ECO
 d74dfb6    make signoff, clone  -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the ECO
 b0a1289    edit stage on B      -0.273    -3.77        -0.051    n/a       0      1,725,153   Edits after the ECO

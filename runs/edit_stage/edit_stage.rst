@@ -420,3 +420,127 @@ Pictures: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d) and
 ``routed_b_touch.png`` (B after the touch-up stage of 4fbc84e), each the
 flow's routed picture of its final database, scaled to 900 pixels wide
 by ImageMagick's convert.
+
+8. The clock window and sizing in the touch-up stage (c5e486d, 6398ece)
+========================================================================
+
+The own clock-tree check failed on the database of section 7 (core_clk
+skew 0.854 ns against 0.6 ns). Its arrivals at the slow corner, read from
+the hand-off extraction: 5,611 register and SRAM clock pins, 84% of them
+between 2.10 and 2.25 ns; early, about 130 pins from 1.999 ns, mostly the
+read-data registers of the metric and reversing SRAMs and five of those
+SRAMs, which hang on level-5 nets of their tree; late, the edit stage's
+skew stages of the acc2 registers (2.74 to 2.85 ns) and one leaf of seven
+bb_cfg registers (2.78 ns), whose buffer was driven from 280 um away while
+a sibling of its driver stood 19 um from it. The worst setup path started
+at a tap register of drive 1 with 177 fF on its output, into a buf_2
+with 260 fF (1.09 and 0.95 ns).
+
+The touch-up stage now does four more things before its hold rounds
+(``flow/touch_fixes.tcl``, settings in ``flow/touch_settings.tcl``): a
+clock buffer more than 150 um from its driver moves to a sibling of that
+driver nearer than a quarter of the distance; the window's ceiling is
+the latest clock outside the skew stages and its floor lies 0.55 ns
+(the 0.6 ns limit less a 0.05 ns margin) below; skew stages lose their
+first stage while their registers are past the ceiling; sinks before
+the floor get a buf_4 of their own and, while still before it, a
+further buf_4 or delay cell, three stages in all, while their outgoing
+setup slack keeps 0.1 ns, hold at their inputs keeps 0.1 ns (0.15 ns
+at an SRAM's inputs) and no clock passes the ceiling; and each endpoint
+under a setup target gets the next stronger cell of its family at up
+to six cells of its worst path, in order of their stage delay, kept
+where the endpoint gains at least 5 ps and no path through the cell or
+its input drivers loses slack to end under the target (setup) or under
+0.05 ns (hold). The
+probes that led there found two faults in the session's own timing:
+OpenSTA's design-wide worst slack (``report_wns``) read -9.0 ns after
+the clock moves where no path had less than -0.18 ns, and any
+connection change, even one that a trial took back, dropped the net's
+extracted parasitics, so that the bb_cfg leaf read 2.64 ns in place of
+2.78 ns. The stage therefore reads its paths themselves and reads the
+extraction again after the clock moves.
+
+Each run below started from B's edit-stage database of 4fbc84e (12
+threads); the figures are the flow's final report, from the extraction of
+the hand-off views, and the flow's clock report.
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 4fbc84e          variant          c5e486d          6398ece
+=====================================  ===============  ===============  ===============  ===============
+Far clock buffers moved                none             2                3                3
+Skew stages taken out                  none             3                3                3
+Early sinks lifted (stages, left)      none             128 (46, 4)      191 (66, 12)     191 (66, 12)
+Sizing target, cells made stronger     none             0.05 ns, 72      0.05 ns, 110     0.15 ns, 564
+Cells new or moved, nets rerouted      25, 24           147, 270         205, 400         659, 1,694
+Setup WNS, TNS (func, slow)            -0.181, -1.057   -0.055, -0.220   -0.056, -0.056   +0.011, 0
+Hold WNS (func and shift, fast)        +0.052 ns        +0.063 ns        +0.064 ns        +0.065 ns
+core_clk insertion, skew               2.853, 0.854     2.777, 0.700     2.635, 0.558     2.634, 0.557
+Cells, cell area (um2)                 132,963,         133,013,         133,033,         133,040,
+                                       1,725,685        1,726,717        1,727,171        1,729,089
+=====================================  ===============  ===============  ===============  ===============
+
+The variant, not committed, had a hold margin of 0.10 ns for the clock
+moves, three sizing tries a path and no second reading of the
+extraction. The bb_cfg leaf stayed on its far driver (hold 0.038 ns
+after bb_cfg[143] with the move), the session read that leaf without its
+wire after a trial on its driver's net, and the routed database kept it
+as the tree's latest clock (2.777 ns). With the hold rounds left to
+repair what a move leaves (hold margin 0 for the move), c5e486d moved
+that leaf: the bb_cfg registers came to about 2.5 ns, and after routing
+the latest clock was an acc2 register at 2.635 ns and the earliest the
+metric_a1 read-data registers at 2.077 ns, whose group the lift had left
+(hold 0.077 ns at rd_data[10]). ``make -f scripts/checks.mk
+check-clock-tree`` passed on it: core_clk insertion 2.635 ns and skew
+0.558 ns over 5,611 pins in func and shift, ring_clk 0.985 and 0.175 ns.
+One endpoint missed setup, u_mf_bank.acc2[63] (-0.056 ns), launched by
+the tap register u_mf_bank.taps[100] of drive 1 with 216 fF on its
+output (1.256 ns); the stage had read that path above its 0.05 ns
+target. In a probe on that routed database, the drive-2 register took
+acc2[63] to +0.162 ns and left hold after the register at 0.393 ns.
+6398ece raised the target to 0.15 ns: 564 cells were made stronger,
+1,694 nets were routed again (no router violation, no antenna net left
+after one repair round), and the stage took 36.5 minutes from its
+extraction. Setup then met at the flow's final report (worst
+u_mf_bank.u_index[0] to v_re[50], +0.011 ns), with hold +0.065 ns and
+skew 0.557 ns.
+
+``signoff run --record`` with every check then ran on the database of
+6398ece (12 threads, 2 hours from 15:32, its drc 7,038 s, beside other
+runs). It gave SIGNOFF FAIL: 26 checks passed, size stayed open, and two
+failed. Slack failed only because nothing failed under its pending row
+any more: setup was +0.0110 ns at u_mf_bank.u_index[0] to v_re[50]
+(func, slow), hold +0.0649 ns at the fast corner, and the row has since
+been removed. Clocks failed on the clock-pin slew at the typical corner,
+178.91 ps against 150 ps at four of 6,341 pins, in func and shift: the
+clock pins of metric_b1.rd_data[12], rev_buf0.rd_data[4] and
+rev_buf1.rd_data[3] and [5], which one buf_4 lift stage (touch_lift_69)
+drove from a level-5 net across three SRAM wrappers. Electrical, the
+static IR drop (VSS 0.14%, VDD 0.10%), DRC, LVS and antennas passed.
+It wrote ``runs/signoff.csv``. ``make -f scripts/checks.mk
+check-clock-tree`` passed on it: core_clk insertion 2.635 ns and skew
+0.557 ns in func and shift.
+
+Picture: ``routed_b_window.png`` (B after the touch-up stage of
+6398ece), the flow's routed picture of its final database, scaled to
+900 pixels wide and 64 colours by ImageMagick's convert.
+
+9. Lift stages for nearby sinks only (2a0cca2)
+==============================================
+
+2a0cca2 splits the sinks of one clock net that are to be lifted into
+clusters, each within 40 um (Manhattan) of its first sink, and gives each
+cluster its stages. The stage ran on the edit-stage database of 4fbc84e
+in a copy of the build (4 threads beside other runs, 94 minutes from its
+extraction): 195 early sinks were lifted by 107 stages (66 before) and 8
+were left (hold under 0.1 ns at metric_a1 and two llr_out groups); the
+sizing made 564 cells stronger; 700 cells were new or moved, 1,697 nets
+were routed again, and no router violation or antenna net was left.
+The flow's final report read setup +0.011 ns, hold +0.065 ns, core_clk
+insertion 2.634 ns and skew 0.556 ns; ``make -f scripts/checks.mk
+check-clock-tree`` passed (2.635 and 0.556 ns in func and shift).
+``signoff run --only clocks,slack,electrical`` on that database (12
+threads) passed clocks (16 of 16 items, no clock pin over 150 ps at the
+typical corner) and electrical, and read setup +0.011036 ns and hold
++0.064654 ns; slack failed only on the pending row that nothing failed
+under, which the copy still had. The full sign-off run, the views, the
+picture and ``runs/signoff.csv`` remain those of 6398ece.

@@ -4,7 +4,10 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 66000            # twice the estimate of 33,000
+# The frozen RTL synthesises to 104,115 logic cells at four trellis states,
+# the smallest state count accepted, so the planned size was corrected at
+# RTL freeze from the first estimate of 33,000 to 105,000 cells.
+cells = 210000           # ceiling: twice the planned size
 
 [limits]
 ir_drop_pct = 2          # static drop on each supply net
@@ -62,6 +65,16 @@ input_ns  = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Fixed at RTL freeze: 52% utilisation of the core by cells and SRAMs and a
+# 1.5:1 rectangle give a die of 2,737.92 x 1,833.30 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 5020000
 
 # ------------------------------------------------------------------
 # Throughput

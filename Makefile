@@ -186,7 +186,7 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sha
 edit: $(BUILD_DIR)/5_5_edit.odb
 
 $(STAMPS)/edit.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_4_eco.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/edit_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/edit_fixes.tcl flow/eco_edit.tcl)
+	$(call stamp,$(BUILD_DIR)/5_4_eco.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/edit_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/clock_stages.tcl flow/edit_fixes.tcl flow/eco_edit.tcl)
 
 $(BUILD_DIR)/5_5_edit.odb: $(STAMPS)/edit.sha
 	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_5_edit_extract.slow.log flow/edit_extract.tcl
@@ -198,7 +198,7 @@ $(BUILD_DIR)/5_5_edit.odb: $(STAMPS)/edit.sha
 touch: $(BUILD_DIR)/5_6_touch.odb
 
 $(STAMPS)/touch.sha: $(BUILD_DIR)/5_5_edit.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/touch_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/touch_settings.tcl flow/edit_fixes.tcl flow/touch_fixes.tcl flow/eco_touch.tcl)
+	$(call stamp,$(BUILD_DIR)/5_5_edit.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/touch_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/touch_settings.tcl flow/clock_stages.tcl flow/edit_fixes.tcl flow/touch_fixes.tcl flow/eco_touch.tcl)
 
 $(BUILD_DIR)/5_6_touch.odb: $(STAMPS)/touch.sha
 	CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch_extract.slow.log flow/touch_extract.tcl
@@ -329,12 +329,17 @@ CI_CHECKS      := model function mutants coverage flow early
 # time in CI stays as measured.
 CHECK_THREADS  ?= 3
 
+# CI has the machine to itself, so every check of make ci runs on one
+# fixed count that leaves a core of the 15 for make and the shell.
+CI_THREADS     := 14
+
 .PHONY: ci ci-model ci-function ci-mutants ci-coverage ci-early
 
 ci:
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
-	  if $(MAKE) --no-print-directory ci-$$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_THREADS) ci-$$check; \
+	  then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI check $$check failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

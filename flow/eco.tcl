@@ -126,7 +126,7 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched_cells] cells new, moved or resized; wires of $destroyed nets removed"
 
 # The touched nets are routed again around the SRAM strips' ends, where
-# the channels are full: on B of 91f5fa5 (2,444 nets) the incremental
+# the channels are full: on the base database of 91f5fa5 (2,444 nets) the incremental
 # global route stopped on overflow there (GRT-0116). Detailed routing
 # resolves what overflow is left, and its violation count is the check.
 global_route -end_incremental -allow_congestion \
@@ -139,8 +139,8 @@ global_route -end_incremental -allow_congestion \
 # One detailed route, and the antennas that it leaves are reported, not
 # repaired. With the overflow left above, detailed routing refused the
 # guides after any antenna repair: after a round that put 26 diodes
-# behind the routed nets (DRT-0352, on B of 6d8495f), and after a repair
-# on the global routes ahead of it (B of fec28e9). On B of 6d8495f this
+# behind the routed nets (DRT-0352, on the base database of 6d8495f), and after a repair
+# on the global routes ahead of it (the base database of fec28e9). On the base database of 6d8495f this
 # single detailed route ended with 0 violations and 15 antenna nets.
 filler_placement $fill_cells
 check_placement -verbose

@@ -24,6 +24,7 @@ source flow/finish_settings.tcl
 source flow/edit_settings.tcl
 source flow/open.tcl
 source flow/eco_nets.tcl
+source flow/clock_stages.tcl
 source flow/edit_fixes.tcl
 
 source flow/corner_rc.tcl

@@ -23,6 +23,7 @@ source flow/edit_settings.tcl
 source flow/touch_settings.tcl
 source flow/open.tcl
 source flow/eco_nets.tcl
+source flow/clock_stages.tcl
 source flow/edit_fixes.tcl
 source flow/touch_fixes.tcl
 
@@ -63,7 +64,7 @@ report_clock_window "from the edit stage"
 
 # Worst setup (slow) and hold (fast) over the paths themselves: after
 # the netlist edits below, OpenSTA's design-wide worst slack (report_wns)
-# read -9.0 ns on B where no path had less than -0.18 ns.
+# read -9.0 ns on the base database where no path had less than -0.18 ns.
 proc report_worst_paths {tag} {
     foreach {delay scene} {max slow min fast} {
         set worst 1e9
@@ -79,7 +80,7 @@ puts "touch: $reparented far clock buffers moved to a nearer driver"
 
 # A connection that changes, even one that a trial above made and took
 # back, drops the net's extracted parasitics in OpenSTA, and the net then
-# reads as if it had no wire: on B the leaf of the bb_cfg registers read
+# reads as if it had no wire: on the base database the leaf of the bb_cfg registers read
 # 2.64 ns in place of 2.78 ns after a trial on its driver's net. Read
 # again, the extraction holds for every net but the moved buffers'
 # (whose old pins it names: STA-1651).

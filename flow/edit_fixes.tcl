@@ -170,7 +170,7 @@ proc test_mode_net {} {
 # Each scan_out port's output buffer takes its chain's last flop through
 # an AND gate with test_mode, so that scan_out is low outside test mode,
 # as the RTL has it. Without it scan_out follows a datapath flop in
-# operation, and the four-state reset check on B's netlist saw
+# operation, and the four-state reset check on the base database's netlist saw
 # scan_out[0] to scan_out[13] unknown from 1,563 ns on, once the flops
 # took unknown data from the SRAM models. The buffer stays between the
 # gate and the port. A gate already in place is left as it is.
@@ -466,7 +466,7 @@ proc nets_near_boxes {boxes margin} {
 # Rebuffer chains
 #
 # Setup repair can string rebuffer cells, each driving only the next,
-# within a few microns. On B of 87542a0 one chain of 17 buf_1 cells
+# within a few microns. On the base database of 87542a0 one chain of 17 buf_1 cells
 # inside 20 um carried 2.7 ns of the worst path. Every rebuffer cell whose
 # only load is another rebuffer cell is taken out, and that load joins its
 # input net, so the last cell of each chain stays.
@@ -557,7 +557,7 @@ proc upsize_sram_input_drivers {slew_margin stronger} {
 # An SRAM whose read data reaches its registers with less setup slack
 # than the margin (ns) takes its clock from the input of the buffer that
 # drives it, one level of the tree at a time, up to the given number of
-# levels and while that net has room under the fanout limit. On B the
+# levels and while that net has room under the fanout limit. On the base database the
 # clock of mf_buf0 arrived 0.78 ns after that of its read-data registers,
 # which an access of 6.8 ns at the slow corner cannot spare.
 proc advance_sram_clocks {margin levels fanout_limit} {
@@ -639,7 +639,7 @@ proc cap_limit {limits cell pin} {
 # A standard cell whose output net has more capacitance at the slow
 # corner than the given share of the pin's limit takes the next stronger
 # cell of its family (the name with a larger drive number, not barred by
-# DONT_USE_CELLS) whose limit the load fits under by that share. On B
+# DONT_USE_CELLS) whose limit the load fits under by that share. On the base database
 # after the edit stage of 5d03a2d, sign-off read 317.7 fF at the Q of
 # the tap register u_mf_bank.taps[102] and 303.2 fF at the Y of a NAND
 # against 300 fF; both nets run across the burst SRAM strip. Buffering
@@ -717,7 +717,7 @@ proc upsize_overloaded_drivers {lib_file share} {
 # that takes a register's outgoing slack under out_margin, its hold
 # slack under hold_margin or its clock past the latest register clock of
 # the tree is taken out again, so that the skew over the tree does not
-# grow. On B after the edit stage of 5d03a2d the 69 failing endpoints
+# grow. On the base database after the edit stage of 5d03a2d the 69 failing endpoints
 # were the matched-filter registers acc2 and v_re/v_im, whose outgoing
 # paths had 4.5 to 6.7 ns of slack, and trellis registers with 0.04 to
 # 1.5 ns.
@@ -735,37 +735,6 @@ proc register_clock_iterm {inst} {
 proc pin_slack {pin_name which} {
     set value [get_property [get_pins $pin_name] $which]
     return [expr {$value eq "" ? 1e9 : $value}]
-}
-
-# Puts a cell of the master between the net and the iterms, at (x, y);
-# returns the cell.
-proc skew_stage {master net iterms x y} {
-    global block
-    set name "eco_skew_[incr ::eco_skew_count]"
-    set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $out
-    }
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $out
-    return $cell
-}
-
-proc remove_skew_stage {cell net} {
-    set out [[$cell findITerm X] getNet]
-    foreach iterm [$out getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $out
 }
 
 # The first margin that a group breaks, or "" where it keeps them all;
@@ -848,10 +817,10 @@ proc delay_capture_clocks {target out_margin hold_margin max_stages buffer_cell 
         set x [expr {$x / [llength $clocks]}]
         set y [expr {$y / [llength $clocks]}]
         # The buffer that drives the registers, then stages ahead of it
-        set first [skew_stage $buffer_master $net $clocks $x $y]
+        set first [insert_clock_stage eco_skew_[incr ::eco_skew_count] $buffer_master $net $clocks $x $y]
         set broken [skew_check $insts $out_margin $hold_margin $latest worst]
         if {$broken ne ""} {
-            remove_skew_stage $first $net
+            remove_clock_stage $first $net
             puts "eco: no skew on $net_name ($broken)"
             continue
         }
@@ -860,14 +829,14 @@ proc delay_capture_clocks {target out_margin hold_margin max_stages buffer_cell 
         while {$worst < $target && $count < $max_stages} {
             set added ""
             foreach master [list $delay_master $buffer_master] {
-                set cell [skew_stage $master $net [list $head] $x $y]
+                set cell [insert_clock_stage eco_skew_[incr ::eco_skew_count] $master $net [list $head] $x $y]
                 set broken [skew_check $insts $out_margin $hold_margin $latest trial]
                 if {$broken eq ""} {
                     set added $cell
                     set worst $trial
                     break
                 }
-                remove_skew_stage $cell $net
+                remove_clock_stage $cell $net
             }
             if {$added eq ""} {
                 puts "eco: skew on $net_name stops at $count stages ($broken)"

@@ -6,7 +6,7 @@
 
 # SRAM output nets with more than this capacitance at the slow corner
 # (pF) get a buffer beside the SRAM pin. The outputs' limit is 64 fF;
-# on B of 87542a0 nineteen read-data nets had up to 97.5 fF, single
+# on the base database of 87542a0 nineteen read-data nets had up to 97.5 fF, single
 # wires from the SRAM pin to a multiplexer up to 300 um away, which the
 # repair had left as they were.
 set eco_sram_out_cap    0.045
@@ -14,7 +14,7 @@ set eco_sram_out_buffer sg13g2_buf_4
 
 # A register or SRAM clock pin whose slew at the slow corner is over
 # this (ns), on a clock net that also drives clock buffers, moves to the
-# nearest of those buffers that has room under the fanout limit. On B
+# nearest of those buffers that has room under the fanout limit. On the base database
 # of 87542a0 a buf_16 at (499, 796) drove two flops and three leaf
 # buffers over 800 um of wire, and a flop's clock slew read 496.7 ps at
 # the typical corner against 150 ps.
@@ -22,7 +22,7 @@ set eco_clock_pin_slew  0.15
 set eco_clock_fanout    8
 
 # Each pin that the ECO's antenna report names gets one diode for each
-# started multiple of this ratio. On B of 87542a0 the ECO's rerouted
+# started multiple of this ratio. On the base database of 87542a0 the ECO's rerouted
 # scan-input nets, up to 2,000 um long, broke the antenna rule on Metal3
 # (ratio up to 1028.6 against 200), and a repair after the ECO's own
 # detailed route could not be routed (DRT-0352).
@@ -36,7 +36,7 @@ set eco_scan_out_gate   sg13g2_and2_2
 
 # Endpoints whose hold slack at the fast corner (extracted, scan_en free)
 # is under this margin (ns) get this delay cell ahead of them, unless
-# their setup slack is under the floor (ns). Sign-off of B after the
+# their setup slack is under the floor (ns). Sign-off of the base database after the
 # first edit stage read hold -0.038 ns at mf_buf0 A_DIN[6] (func) and
 # -0.007 ns at burst_buf1.rd_data[7] SCD (shift), at the fast corner.
 # After the stage of cb61984 it read -0.002 ns at that SCD pin, which
@@ -44,7 +44,7 @@ set eco_scan_out_gate   sg13g2_and2_2
 set eco_hold_margin      0.10
 # SRAM input pins take a wider margin (ns): their hold time follows the
 # slew at the SRAM's clock pin, which is known only once the stage has
-# routed that net. On B, a variant of the stage with other edits
+# routed that net. On the base database, a variant of the stage with other edits
 # rerouted the clock net of burst_buf0, whose pin the SRAM clock step
 # had moved up the tree; the slew there went from 0.161 to 0.291 ns at
 # the fast corner, the hold time from 0.328 to 0.424 ns, and hold at
@@ -60,7 +60,7 @@ set eco_chain_pattern rebuffer*
 
 # SRAM inputs with more slew than this at the slow corner (ns) get a
 # stronger driver. The SRAMs' limit is 0.595 ns. The stage's routing
-# moved slews at SRAM inputs by up to 0.1 ns on B: a variant read 0.60
+# moved slews at SRAM inputs by up to 0.1 ns on the base database: a variant read 0.60
 # to 0.62 ns at rev_buf0 and rev_buf1 A_DIN[4] and burst_buf1 A_DIN[8],
 # which the step had left under 0.50 ns before routing.
 set eco_sram_in_slew  0.45
@@ -89,7 +89,7 @@ set eco_drive_cap_share 0.9
 # clock and up to this many stages in all, delay cells ahead of the
 # buffer, if their outgoing paths keep the margin (ns) and their hold
 # slack, at the fast corner, keeps its margin (ns). A buf_2 stage gave
-# about 0.09 ns at the slow corner on the ECO's database of B, where the
+# about 0.09 ns at the slow corner on the base's ECO database, where the
 # acc2 and v_re registers needed up to 0.33 ns. With a hold margin of
 # 0.12 ns the v_re registers, whose hold slack was 0.21 to 0.28 ns,
 # stopped at -0.143 ns of setup slack there. The hold rounds below leave

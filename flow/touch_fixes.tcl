@@ -134,7 +134,7 @@ proc sink_margins {inst} {
 # than the share of that distance and has room under the fanout limit,
 # takes its input from that sibling. The move is undone where a register
 # below then has less than the hold margin (ns, fast) on the paths out
-# of it or less than the setup margin (ns, slow) at its data input. On B
+# of it or less than the setup margin (ns, slow) at its data input. On the base database
 # after the stage of 4fbc84e the leaf buffer of seven bb_cfg registers
 # hung on a buffer 280 um away, with a sibling of that buffer 19 um
 # away, and clocked them at 2.78 ns, 0.13 ns after any other leaf.
@@ -273,7 +273,7 @@ proc cap_skew_chains {ceiling} {
                 }
             }
             set name [$head getName]
-            remove_skew_stage $head $leaf
+            remove_clock_stage $head $leaf
             incr removed
             puts [format "touch: skew stage %s taken out (clock %.3f ns past %.3f ns)" $name $latest $ceiling]
             set head $next
@@ -294,28 +294,7 @@ proc cap_skew_chains {ceiling} {
 # hold_margin (sram_hold_margin at an SRAM's inputs) or its clock past
 # the ceiling is taken out again. Sinks of one net more than the radius
 # (um) apart get stages of their own. Returns {sinks stages left}.
-#
-# lift_stage and lift_check follow skew_stage and skew_check of
-# edit_fixes.tcl, under names and margins of their own: edit_fixes.tcl is
-# an input of the edit stage, which a change there would run again.
 set ::touch_lift_count 0
-
-proc lift_stage {master net iterms x y} {
-    global block
-    set name "touch_lift_[incr ::touch_lift_count]"
-    set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $out
-    }
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $out
-    return $cell
-}
 
 proc lift_check {iterms floor ceiling out_margin hold_margin sram_hold_margin lowest_name} {
     upvar $lowest_name lowest
@@ -399,10 +378,10 @@ proc lift_early_clocks {floor ceiling out_margin hold_margin sram_hold_margin ma
         }
         set x [expr {$x / [llength $iterms]}]
         set y [expr {$y / [llength $iterms]}]
-        set first [lift_stage $buffer_master $net $iterms $x $y]
+        set first [insert_clock_stage touch_lift_[incr ::touch_lift_count] $buffer_master $net $iterms $x $y]
         set broken [lift_check $iterms $floor $ceiling $out_margin $hold_margin $sram_hold_margin lowest]
         if {$broken ne ""} {
-            remove_skew_stage $first $net
+            remove_clock_stage $first $net
             puts "touch: no lift on $net_name ($broken)"
             incr left [llength $iterms]
             continue
@@ -412,14 +391,14 @@ proc lift_early_clocks {floor ceiling out_margin hold_margin sram_hold_margin ma
         while {$lowest < $floor && $count < $max_stages} {
             set added ""
             foreach master [list $buffer_master $delay_master] {
-                set cell [lift_stage $master $net [list $head] $x $y]
+                set cell [insert_clock_stage touch_lift_[incr ::touch_lift_count] $master $net [list $head] $x $y]
                 set broken [lift_check $iterms $floor $ceiling $out_margin $hold_margin $sram_hold_margin trial]
                 if {$broken eq ""} {
                     set added $cell
                     set lowest $trial
                     break
                 }
-                remove_skew_stage $cell $net
+                remove_clock_stage $cell $net
             }
             if {$added eq ""} {
                 break
@@ -448,7 +427,7 @@ proc lift_early_clocks {floor ceiling out_margin hold_margin sram_hold_margin ma
 # outputs and its inputs' drivers (sizing_watch), setup (slow) keeps the
 # target or does not fall and hold (fast) keeps the margin (ns) or does
 # not fall. The placer then makes the bigger cells' places legal and the
-# stage routes their nets again. On B after the stage of 4fbc84e the
+# stage routes their nets again. On the base database after the stage of 4fbc84e the
 # worst path started at a tap register of drive 1 with 177 fF on its
 # output (1.09 ns) into a buf_2 with 260 fF (0.95 ns).
 proc stronger_master {cell} {
@@ -477,7 +456,7 @@ proc stronger_master {cell} {
 # The pins whose paths a stronger cell changes: its outputs, whose
 # paths get faster (hold), and the drivers of its inputs, whose loads
 # grow (setup). OpenSTA's design-wide worst slack is not read here: after
-# the netlist edits of this stage it read -9.0 ns on B where no path
+# the netlist edits of this stage it read -9.0 ns on the base database where no path
 # had less than -0.18 ns.
 proc sizing_watch {inst} {
     set pins {}

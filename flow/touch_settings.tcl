@@ -7,7 +7,7 @@
 
 # Hold margin (ns) at the fast corner, extracted, scan_en free. The
 # touch-up reads the edit stage's routed nets, so only its own delay
-# cells and their short nets are estimates. On B, the edit stage with
+# cells and their short nets are estimates. On the base database, the edit stage with
 # useful skew left hold at -0.017 ns at burst_buf0 A_ADDR[0] and
 # -0.014 ns at u_mf_bank.taps[93] D on the flow's final report, after
 # its routing had moved the SRAM clock's slew and the hold time of the
@@ -30,7 +30,7 @@ set touch_drive_cap_share 0.95
 # registers below keep the hold margin after them (ns, fast) and the
 # setup margin at their inputs (ns, slow). The hold rounds below repair
 # what the move leaves under their margin: with a margin of 0.10 ns here
-# the bb_cfg leaf of B stayed 280 um from its driver (hold 0.038 ns after
+# the bb_cfg leaf of the base database stayed 280 um from its driver (hold 0.038 ns after
 # bb_cfg[143]) and kept the tree's latest clock, 2.78 ns, after routing.
 set touch_far_clock_distance 150
 set touch_far_clock_share    0.25
@@ -54,7 +54,7 @@ set touch_skew_margin 0.05
 # The first stage is a buf_4, which keeps the slew at an SRAM's clock pin
 # near that of the tree's buffers, since the SRAM's hold time follows it.
 # With the edit stage's SRAM margin of 0.25 ns none of the five SRAMs
-# clocked before the floor on B could be lifted (hold 0.17 to 0.18 ns at
+# clocked before the floor on the base database could be lifted (hold 0.17 to 0.18 ns at
 # their inputs after the stage); the hold rounds below take their inputs
 # to the touch-up's hold margin.
 set touch_lift_out_margin       0.10
@@ -63,7 +63,7 @@ set touch_lift_sram_hold_margin 0.15
 set touch_lift_stages           3
 set touch_lift_buffer           sg13g2_buf_4
 # Sinks of one clock net more than this apart (um, Manhattan, from the
-# first of a cluster) get stages of their own. On B of 6398ece one buf_4
+# first of a cluster) get stages of their own. On the base database of 6398ece one buf_4
 # drove four read-data registers of metric_b1, rev_buf0 and rev_buf1
 # from one level-5 net, and sign-off read 178.9 ps of slew at their
 # clock pins at the typical corner against 150 ps.
@@ -73,7 +73,7 @@ set touch_lift_radius           40
 # rounds, cells tried a path in order of their stage delay, the least
 # gain (ns) that keeps a change, and the hold margin (ns, fast) that a
 # change may not take hold under. The target leaves room for the
-# stage's own routing: with a target of 0.05 ns, B of c5e486d kept one
+# stage's own routing: with a target of 0.05 ns, the base database of c5e486d kept one
 # endpoint, u_mf_bank.acc2[63], at -0.056 ns on the flow's final report,
 # launched by a tap register of drive 1 with 216 fF on its output that
 # the stage had not tried, since it read that path above the target.

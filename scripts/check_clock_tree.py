@@ -30,13 +30,23 @@ def session(arguments, corner, mode):
     for library in libraries:
         if not Path(library).is_file():
             raise Failure(f"missing Liberty {library}")
-    spef = Path(arguments.spef.format(corner=corner))
     sdc = arguments.constraints / f"{mode}.sdc"
     if not sdc.is_file():
-        raise Failure(f"missing constraints {sdc}")
+        raise Failure(f"missing constraints {sdc} for mode {mode}")
+
+    # Wires come from the corner's SPEF, or from placement only when asked
+    spef = ""
+    if not arguments.estimate:
+        if "{corner}" not in arguments.spef:
+            raise Failure(f"SPEF pattern {arguments.spef!r} has no {{corner}} field")
+        spef = Path(arguments.spef.format(corner=corner))
+        if not spef.is_file():
+            raise Failure(f"missing SPEF {spef} for the {corner} corner")
+        if not os.access(spef, os.R_OK):
+            raise Failure(f"unreadable SPEF {spef} for the {corner} corner")
     environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_MODE=mode, CLOCK_SDC=str(sdc),
                        CLOCK_DB=str(arguments.db), CLOCK_LIBS=" ".join(libraries),
-                       CLOCK_SPEF=str(spef) if spef.is_file() else "")
+                       CLOCK_SPEF=str(spef))
     log = arguments.work / f"clock_tree.{corner}.{mode}.log"
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads),
                "scripts/check_clock_tree.tcl"]
@@ -58,7 +68,9 @@ def session(arguments, corner, mode):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", type=Path, required=True)
-    parser.add_argument("--spef", default="build/flow/views/snowfinch_det.{corner}.spef")
+    parser.add_argument("--spef", default="build/flow/views/snowfinch_det_{corner}.spef")
+    parser.add_argument("--estimate", action="store_true",
+                        help="placement estimates in place of SPEF, for a database without views")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"), help="folder of MODE.sdc")
     parser.add_argument("--latency-max", type=float, required=True)
@@ -74,6 +86,9 @@ def main():
     try:
         if not arguments.db.is_file():
             raise Failure(f"missing database {arguments.db}")
+        for mode in modes:
+            if not (arguments.constraints / f"{mode}.sdc").is_file():
+                raise Failure(f"missing constraints {arguments.constraints / f'{mode}.sdc'} for mode {mode}")
 
         # Insertion delay and skew at the slow corner, each mode
         slew_limited = False

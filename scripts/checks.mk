@@ -88,21 +88,30 @@ check-topmetal2-broken:
 CLOCK_LATENCY_MAX_NS := 3.0
 CLOCK_SKEW_MAX_NS    := 0.6
 
-# The views' SPEF belongs to the final database alone; any other
-# database is timed with parasitics estimated from its placement.
+# The final database is timed with the views' SPEF; any other database
+# needs CLOCK_ESTIMATE=1, for parasitics estimated from its placement.
 CLOCK_DB   ?= $(FLOW_FINAL)/snowfinch_det.odb
-CLOCK_SPEF ?= $(if $(filter $(FLOW_FINAL)/snowfinch_det.odb,$(CLOCK_DB)),$(FLOW_VIEWS)/snowfinch_det_{corner}.spef)
+CLOCK_SPEF ?= $(FLOW_VIEWS)/snowfinch_det_{corner}.spef
 
 CLOCK_TREE = python3 scripts/check_clock_tree.py --latency-max $(CLOCK_LATENCY_MAX_NS) \
              --skew-max $(CLOCK_SKEW_MAX_NS) --threads $(THREADS)
 
 check-clock-tree:
-	$(CLOCK_TREE) --db $(CLOCK_DB) --spef '$(CLOCK_SPEF)' --work $(CHECKS_DIR)/clock_tree
+	$(CLOCK_TREE) --db $(CLOCK_DB) $(if $(CLOCK_ESTIMATE),--estimate,--spef '$(CLOCK_SPEF)') \
+	    --work $(CHECKS_DIR)/clock_tree
 
-# Bad input: the placed database, which has no clock tree yet
+# Bad inputs: the placed database, which has no clock tree yet, then the
+# final database with a SPEF that is not there, then with a mode that
+# has no constraints
+CLOCK_BROKEN := $(CHECKS_DIR)/clock_tree_broken
+
 check-clock-tree-broken:
 	$(EXPECT_FAIL) check-clock-tree "no clock tree" -- \
-	    $(CLOCK_TREE) --db $(BUILD_DIR)/3_4_place.odb --spef '' --work $(CHECKS_DIR)/clock_tree_broken
+	    $(CLOCK_TREE) --db $(BUILD_DIR)/3_4_place.odb --estimate --work $(CLOCK_BROKEN)
+	$(EXPECT_FAIL) check-clock-tree "missing SPEF $(CLOCK_BROKEN)/none_slow.spef" -- \
+	    $(CLOCK_TREE) --db $(CLOCK_DB) --spef '$(CLOCK_BROKEN)/none_{corner}.spef' --work $(CLOCK_BROKEN)
+	$(EXPECT_FAIL) check-clock-tree "missing constraints constraints/capture.sdc" -- \
+	    $(CLOCK_TREE) --db $(CLOCK_DB) --spef '$(CLOCK_SPEF)' --modes func,capture --work $(CLOCK_BROKEN)
 
 # ------------------------------------------------------------------
 # Scan flush through every chain

@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
-.PHONY: synth floorplan global_place place scan cts global_route route eco edit touch final gds views \
+.PHONY: synth floorplan global_place place scan cts global_route route eco edit touch final gds picture views \
         signoff signoff-run ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -228,6 +228,17 @@ $(STAMPS)/gds.sha: $(FINAL_DIR)/$(DESIGN).def FORCE
 $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sha
 	klayout -b -r flow/stream.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ \
 	    > $(BUILD_DIR)/logs/6_stream.log
+
+# Overview picture of the final database
+picture: $(BUILD_DIR)/reports/overview.png
+
+$(STAMPS)/overview.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/picture_overview.tcl)
+
+$(BUILD_DIR)/reports/overview.png: $(STAMPS)/overview.sha
+	@mkdir -p $(@D)
+	$(GUI) PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$@ $(OPENROAD) \
+	    -log $(BUILD_DIR)/logs/6_overview.log flow/picture_overview.tcl
 
 # Timing on the extracted views, with the clock tree report in func
 $(BUILD_DIR)/reports/6_final.%.rpt: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef

@@ -972,7 +972,7 @@ window: the flow's edit stage takes the clocks of SRAMs with late read paths
 from higher in the tree and delays the clocks of failing capture registers
 that have slack after them, and its touch-up stage takes useful skew back to
 the latest clock of the tree and gives the earliest register and SRAM clock
-pins delay stages of their own (run record "Edits after the timing ECO on B").
+pins delay stages of their own (run record "Edits after the timing ECO").
 SRAM input hold (up to 1.05 ns on DIN at the slow corner) is met with delay
 cells.
 

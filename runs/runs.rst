@@ -6,76 +6,108 @@ Each row is one run that decided something. Figures are at the slow corner in
 func mode unless a column says otherwise; "n/a" means that the stage was not
 reached.
 
-=========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
-Commit     Stage reached        WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
-=========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
-2a0cca2    touch-up stage on B  +0.011    0            +0.065    n/a       0      1,729,684   Edits after the ECO
-6398ece    touch-up stage on B  +0.011    0            +0.065    n/a       0      1,729,089   Edits after the ECO
-c5e486d    touch-up stage on B  -0.056    -0.056       +0.064    n/a       0      1,727,171   Edits after the ECO
-0224f71+   touch-up variant     -0.055    -0.220       +0.063    n/a       0      1,726,717   Edits after the ECO
-4fbc84e    touch-up stage on B  -0.181    -1.06        +0.052    n/a       0      1,725,685   Edits after the ECO
-d74dfb6    make signoff, clone  -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the ECO
-b0a1289    edit stage on B      -0.273    -3.77        -0.051    n/a       0      1,725,153   Edits after the ECO
-5d03a2d    edit stage on B      -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the ECO
-cb61984    edit stage on B      -2.854    -33.8        -0.002    n/a       0      1,719,213   Edits after the ECO
-4a973a8    edit stage on B      -2.858    -34.1        -0.038    n/a       0      1,717,629   Edits after the ECO
-eca7bba+   ECO on B, failed     -1.499    -66.1        n/a       GRT-0228  n/a    n/a         Edits after the ECO
-87542a0    ECO on B, sign-off   -2.873    -33.8        -0.040    n/a       0      1,716,901   First routed pass
-fec28e9    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  n/a    n/a         First routed pass
-6d8495f    ECO on B, failed     -1.663    -47.6        n/a       DRT-0352  0      n/a         First routed pass
-91f5fa5    ECO on B, failed     -1.663    -47.6        n/a       GRT-0116  n/a    n/a         First routed pass
-996b62f    antenna repair (B)   -2.107    -153.2       -0.131    0         0      1,707,799   First routed pass
-996b62f    global route (B)     -1.199    -891.2       +0.174    0         n/a    1,707,701   First routed pass
-996b62f    ECO on A, sign-off   -0.880    -104.2       met       n/a       0      1,729,744   First routed pass
-532c79c    sign-off run (A)     -1.702    -52.5        -0.084    0         0      1,725,990   First routed pass
-953aed9    clock tree repair    -0.254    -0.668       +0.056    n/a       n/a    1,694,165   Revision 3
-953aed9    timing repair        -0.258    -4.016       +0.001    n/a       n/a    1,605,160   Revision 3
-64a58aa    detailed placement   -1.927    -97.3        -0.565    n/a       n/a    1,596,570   Revision 3
-fdab101    timing repair        -0.674    -4.22        +0.005    n/a       n/a    1,601,604   Revision 3
-532c79c    global route         -0.510    -25.11       +0.070    0         n/a    1,725,788   Clock tree and routing
-532c79c    timing repair        -0.256    -4.24        +0.001    n/a       n/a    1,613,038   Revision 3
-532c79c    synthesis            n/a       n/a          n/a       n/a       n/a    1,428,688   Revision 3
-af0caed    global placement     -3.548    -812.1       n/a       n/a       n/a    2,894,810   (CI run, clean clone)
-6e197a1    global placement     -2.981    -1146.8      n/a       n/a       n/a    2,844,714   Global placement
-6e197a1    synthesis            n/a       n/a          n/a       n/a       n/a    3,669,208   First synthesis
-snapshot   timing repair        -3.795    -2992.6      -0.002    n/a       n/a    2,810,000   Trial placement
-snapshot   detailed placement   -6.431    -3621.1      -0.539    n/a       n/a    2,803,000   Trial placement
-snapshot   global placement     -6.347    -3514.7      -0.540    n/a       n/a    2,801,000   Trial placement
-=========  ===================  ========  ===========  ========  ========  =====  ==========  ==================
+=========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
+=========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+2a0cca2    touch-up stage (base)          +0.011    0            +0.065    n/a       0      1,729,684   Edits after the timing ECO
+6398ece    touch-up stage (base)          +0.011    0            +0.065    n/a       0      1,729,089   Edits after the timing ECO
+c5e486d    touch-up stage (base)          -0.056    -0.056       +0.064    n/a       0      1,727,171   Edits after the timing ECO
+0224f71+   touch-up variant               -0.055    -0.220       +0.063    n/a       0      1,726,717   Edits after the timing ECO
+4fbc84e    touch-up stage (base)          -0.181    -1.06        +0.052    n/a       0      1,725,685   Edits after the timing ECO
+d74dfb6    make signoff, clone            -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the timing ECO
+b0a1289    edit stage (base)              -0.273    -3.77        -0.051    n/a       0      1,725,153   Edits after the timing ECO
+5d03a2d    edit stage (base)              -0.284    -6.09        +0.022    n/a       0      1,719,111   Edits after the timing ECO
+cb61984    edit stage (base)              -2.854    -33.8        -0.002    n/a       0      1,719,213   Edits after the timing ECO
+4a973a8    edit stage (base)              -2.858    -34.1        -0.038    n/a       0      1,717,629   Edits after the timing ECO
+eca7bba+   ECO (base), failed             -1.499    -66.1        n/a       GRT-0228  n/a    n/a         Edits after the timing ECO
+87542a0    ECO (base), sign-off           -2.873    -33.8        -0.040    n/a       0      1,716,901   First routed pass
+fec28e9    ECO (base), failed             -1.663    -47.6        n/a       DRT-0352  n/a    n/a         First routed pass
+6d8495f    ECO (base), failed             -1.663    -47.6        n/a       DRT-0352  0      n/a         First routed pass
+91f5fa5    ECO (base), failed             -1.663    -47.6        n/a       GRT-0116  n/a    n/a         First routed pass
+996b62f    antenna repair (base)          -2.107    -153.2       -0.131    0         0      1,707,799   First routed pass
+996b62f    global route (base)            -1.199    -891.2       +0.174    0         n/a    1,707,701   First routed pass
+996b62f    ECO, larger outline, sign-off  -0.880    -104.2       met       n/a       0      1,729,744   First routed pass
+532c79c    sign-off, larger outline       -1.702    -52.5        -0.084    0         0      1,725,990   First routed pass
+953aed9    clock tree repair              -0.254    -0.668       +0.056    n/a       n/a    1,694,165   Revision 3
+953aed9    timing repair                  -0.258    -4.016       +0.001    n/a       n/a    1,605,160   Revision 3
+64a58aa    detailed placement             -1.927    -97.3        -0.565    n/a       n/a    1,596,570   Revision 3
+fdab101    timing repair                  -0.674    -4.22        +0.005    n/a       n/a    1,601,604   Revision 3
+532c79c    global route                   -0.510    -25.11       +0.070    0         n/a    1,725,788   Clock tree and routing
+532c79c    timing repair                  -0.256    -4.24        +0.001    n/a       n/a    1,613,038   Revision 3
+532c79c    synthesis                      n/a       n/a          n/a       n/a       n/a    1,428,688   Revision 3
+af0caed    global placement               -3.548    -812.1       n/a       n/a       n/a    2,894,810   (CI run, clean clone)
+6e197a1    global placement               -2.981    -1146.8      n/a       n/a       n/a    2,844,714   Global placement
+6e197a1    synthesis                      n/a       n/a          n/a       n/a       n/a    3,669,208   First synthesis
+snapshot   timing repair                  -3.795    -2992.6      -0.002    n/a       n/a    2,810,000   Trial placement
+snapshot   detailed placement             -6.431    -3621.1      -0.539    n/a       n/a    2,803,000   Trial placement
+snapshot   global placement               -6.347    -3514.7      -0.540    n/a       n/a    2,801,000   Trial placement
+=========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 
-Area is the standard-cell area; the SRAMs add 869,143 um2. A and B are the
-databases of run record "First routed pass": A the routed 532c79c database
-at the outline of growth 1.35, B the rebuild at the freeze outline. The
-sign-off rows give ``signoff run``'s figures (hold is the worst over the
-corners), the antenna-repair row of B the flow's own extraction before its
-ECO, the failed ECO row the repair's own estimate where it stopped, and the
-DRC column the router's count. The run at
-global route of 532c79c used the outline of that commit (growth allowance
-1.35, 48.2% utilisation); the later runs use the allowance of 1.18.
-The edit-stage rows give ``signoff run``'s figures on the final database
-of each stage, and their area the flow's final report; the row of
-b0a1289, a variant that was not signed off and was reverted, gives the
-flow's final report alone. "eca7bba+" is a
-working-tree variant of the ECO that was not committed (buf_1 barred
-from setup repair); its figures are the repair's own estimates where the
-global router stopped it. "snapshot" is the RTL as it stood at 19:46 on the first day, before the
-recursions were committed, placed through timing repair; its area is rounded
-to the record's figures in mm2. The synthesis area is the flow's total less the SRAMs, with ABC's buffers,
-which the floorplan removes. The model's revision of the phase reference is
+Area is the standard-cell area; the SRAMs add 869,143 um2. Rows marked
+"larger outline" are the routed database of 532c79c at the outline of growth
+allowance 1.35, and rows marked "base" are the base database, which the
+committed flow rebuilds at the freeze outline (run record "First routed
+pass"). The sign-off rows give ``signoff run``'s figures (hold is the worst
+over the corners), the antenna-repair row of the base the flow's own
+extraction before its ECO, the failed ECO row the repair's own estimate
+where it stopped, and the DRC column the router's count. The run at global
+route of 532c79c used the outline of that commit (growth allowance 1.35,
+48.2% utilisation); the later runs use the allowance of 1.18. The edit-stage
+rows give ``signoff run``'s figures on the final database of each stage, and
+their area the flow's final report; the row of b0a1289, a variant that was
+not signed off and was reverted, gives the flow's final report alone.
+"eca7bba+" is a working-tree variant of the ECO that was not committed
+(buf_1 barred from setup repair); its figures are the repair's own estimates
+where the global router stopped it. "snapshot" is the RTL as it stood at
+19:46 on the first day, before the recursions were committed, placed through
+timing repair; its area is rounded to the record's figures in mm2. The
+synthesis area is the flow's total less the SRAMs, with ABC's buffers, which
+the floorplan removes. The model's revision of the phase reference is
 recorded in "Run record: look-ahead of the phase reference".
 
-The row of d74dfb6 is ``make signoff`` run as one command in a clean
-clone (12 threads, 5 hours 10 minutes); its stage databases equal B's
-bit for bit, and its figures are ``signoff run``'s.
-The clean-clone CI runs of commits 29a2d8c and 4fbc84e (``.ci/run``,
-THREADS=3, beside the sign-off run of the touch-up stage) each passed
-all six checks.
-The clean-clone CI run of commit 4c34319, with the test-mode steps of
-the bench, passed all six checks (THREADS=3, beside a sign-off run).
-The clean-clone CI run of commit f193d84, with the new scaling burst, passed
-all six checks in 39 minutes (THREADS=3, beside the sign-off run of B).
-The clean-clone CI run of commit 91f5fa5 (``.ci/run`` with an empty HOME
-and THREADS=4, beside two flow runs) passed all six checks in 46 minutes.
-The clean-clone CI run of commit 07a92bb (``.ci/run`` with an empty HOME)
-passed all six checks of ``make ci`` in 39 minutes, and its global placement
-passed the flow and floorplan checks.
+The row of d74dfb6 is ``make signoff`` run as one command in a clean clone
+(12 threads, 5 hours 10 minutes); its stage databases equal those of the
+base database built stage by stage, bit for bit, and its figures are
+``signoff run``'s. The clean-clone CI runs of commits 29a2d8c and 4fbc84e
+(``.ci/run``, THREADS=3, beside the sign-off run of the touch-up stage) each
+passed all six checks. The clean-clone CI run of commit 4c34319, with the
+test-mode steps of the bench, passed all six checks (THREADS=3, beside a
+sign-off run). The clean-clone CI run of commit f193d84, with the new
+scaling burst, passed all six checks in 39 minutes (THREADS=3, beside the
+sign-off run of the base database). The clean-clone CI run of commit 91f5fa5
+(``.ci/run`` with an empty HOME and THREADS=4, beside two flow runs) passed
+all six checks in 46 minutes. The clean-clone CI run of commit 07a92bb
+(``.ci/run`` with an empty HOME) passed all six checks of ``make ci`` in 39
+minutes, and its global placement passed the flow and floorplan checks.
+
+History
+=======
+
+Two routed and streamed databases of the RTL frozen at 953aed9 have been
+through ``signoff run`` (run record "First routed pass"). The first is the
+routed database of 532c79c at the larger outline, after one timing ECO. The
+second is the base database, which the committed flow rebuilds at the freeze
+outline and which ``make signoff`` builds, with its timing ECO and the edit
+and touch-up stages after it (run record "Edits after the timing ECO"). On
+both, equivalence, the RTL match, gate-level simulation, crossings,
+structure, placement, routing, grid, power, the timing constraints, LVS, DRC
+and the scan flush passed. On the base database hold, slew, antennas, the
+static IR drop and the four-state reset check pass too, and ``make signoff``
+in a clean clone of d74dfb6 rebuilt it bit for bit (row d74dfb6).
+
+Since 4fbc84e the edit stage gives useful skew to failing registers with
+slack after them and strengthens drivers near their capacitance limit, and a
+touch-up stage repairs what its routing leaves (run record "Edits after the
+timing ECO", section 7). Since 6398ece the touch-up stage also takes every
+register and SRAM clock pin into the 0.6 ns skew window and makes cells on
+failing paths stronger. On the base database that met setup at sign-off
+(+0.011 ns) and passed the own clock-tree check (skew 0.557 ns). The
+sign-off run of 6398ece failed the clock-pin slew at the typical corner at
+four registers that one of the new stages drove (178.9 ps against 150 ps),
+and the slack check only on its pending row, which nothing failed under and
+which has been removed (section 8). Commit 2a0cca2 gives such stages only
+nearby sinks. On its rebuilt touch-up stage ``signoff run --only
+clocks,slack,electrical`` passed clocks and electrical and read setup
++0.011 ns (section 9), and the full sign-off run has not been repeated on
+it. Until the cell limit was corrected to 210,000, every sign-off run left
+the size check open against the earlier limit of 99,000 cells.

@@ -1,21 +1,21 @@
-=================================================
-Run record: edits after the timing ECO on B
-=================================================
+======================================
+Run record: edits after the timing ECO
+======================================
 
-Database B is the rebuild at the freeze outline of run record "First
-routed pass". Its whole sign-off run after the ECO of 87542a0 left, among
-its open items, 3 clock pins over the clock-slew limit, 19 SRAM output
-pins over their capacitance limit, 15 antenna nets, and, in the project's
-four-state check, scan_out[0] to scan_out[13] unknown later in operation.
-None of these is a timing repair, and the ECO's repair had left each of
-them. Figures are at the slow corner in func mode unless a line says
-otherwise.
+The base database is the rebuild by the committed flow at the freeze
+outline (run record "First routed pass"). Its whole sign-off run after
+the ECO of 87542a0 left, among its open items, 3 clock pins over the
+clock-slew limit, 19 SRAM output pins over their capacitance limit, 15
+antenna nets, and, in the project's four-state check, scan_out[0] to
+scan_out[13] unknown later in operation. None of these is a timing
+repair, and the ECO's repair had left each of them. Figures are at the
+slow corner in func mode unless a line says otherwise.
 
 1. Changes tried inside the ECO
 ===============================
 
-Each of these was a working-tree variant of eca7bba on a copy of B's
-routed database (``/var/cache`` scratch build, 8 threads); none was
+Each of these was a working-tree variant of eca7bba on a copy of the
+routed base database (``/var/cache`` scratch build, 8 threads); none was
 committed, and each stopped before the ECO's detailed route.
 
 ==========================================  =====================================================
@@ -66,8 +66,9 @@ nets lose their wires, a whole global route gives the guides, detailed
 routing routes the nets without wires, and antenna rounds as in the
 antenna stage follow. A first version, with a report parser that took
 side-area ratios too (up to 23 diodes at one pin), ran on a scratch copy
-of B (4 threads): 0 routing violations after 11 min 26 s and 4 antenna
-nets left. The committed stage on B (12 threads, 22 minutes):
+of the base database (4 threads): 0 routing violations after 11 min 26 s
+and 4 antenna nets left. The committed stage on the base database (12
+threads, 22 minutes):
 
 ==================================  ==============================================
 Edit                                Count
@@ -87,12 +88,12 @@ Detailed route                      0 violations; then 3 antenna nets, 3 diodes 
 The sign-off run on that database (section 3) found the 16 scan_out
 ports meeting the new AND gates with no buffer between (an electrical
 item, port_buffers), since the gates had taken the port buffers' places,
-and three hold misses at the fast corner. The stage of cb61984 keeps each
-port buffer and puts the gate ahead of it, and adds a hold step: with
-both corners extracted and scan_en free, every endpoint under 0.08 ns of
-hold at the fast corner gets a sg13g2_dlygate4sd1_1 ahead of it, unless
-its setup slack is under 0.5 ns. Run on B (6 threads, 51 minutes with
-both extractions, beside a sign-off run):
+and three hold misses at the fast corner. The stage of cb61984 keeps
+each port buffer and puts the gate ahead of it, and adds a hold step:
+with both corners extracted and scan_en free, every endpoint under
+0.08 ns of hold at the fast corner gets a sg13g2_dlygate4sd1_1 ahead of
+it, unless its setup slack is under 0.5 ns. Run on the base database (6
+threads, 51 minutes with both extractions, beside a sign-off run):
 
 ==================================  ==============================================
 Edit                                Count
@@ -109,16 +110,16 @@ Detailed route                      0 violations; then 4 antenna nets, 6 diodes 
                                     nets after the second route
 ==================================  ==============================================
 
-3. Sign-off of B after the edits
-================================
+3. Sign-off after the edits
+===========================
 
 ``signoff run --record`` with every check ran on the final database, GDS
 and views of each version, beside other work.
 
 On the database of 4a973a8 (10 threads, 6,512 s): drc, lvs and every
-check that passed on B before passed again. antenna and clocks passed
-every item of their own and failed only on their pending rows, which
-nothing failed under any more. Open:
+check that had passed after the ECO passed again. antenna and clocks
+passed every item of their own and failed only on their pending rows,
+which nothing failed under any more. Open:
 
 - electrical: the 16 scan_out ports met the new AND gates directly
   (port_buffers); 4 SRAM input pins over their slew limit and 5 pins over
@@ -156,18 +157,18 @@ its hand-off netlist:
   three sinks.
 
 4. Rebuffer chains, SRAM clocks and rail vias (5d03a2d)
-======================================================
+=======================================================
 
-The worst path of B after the stage of cb61984 ran from
+The worst path after the edit stage of cb61984 ran from
 u_mf_bank.taps[153] to acc3[95] through a chain of 17 buf_1 rebuffer
 cells, each driving only the next, all within 20 um of each other
 (2.55 ns of the path). The ECO's setup repair had left twelve such
 chains of 4 to 20 cells, 173 cells in all. Taking them out in a probe
-session on B's final database, with sign-off's parasitics for the
-unchanged nets, moved setup from -2.854 ns to -0.47 ns, and the worst
-paths then ended at the mf_buf0 read-data registers. The SRAM's clock
-arrived at 2.70 ns and those registers' at 1.92 ns, so 0.78 ns of skew
-stood against an access of 6.78 ns.
+session on the final database of cb61984, with sign-off's parasitics for
+the unchanged nets, moved setup from -2.854 ns to -0.47 ns, and the
+worst paths then ended at the mf_buf0 read-data registers. The SRAM's
+clock arrived at 2.70 ns and those registers' at 1.92 ns, so 0.78 ns of
+skew stood against an access of 6.78 ns.
 
 The IR map of the sign-off run showed every node over 1% of drop on a
 single VSS rail, at y = 1031.94 um from x = 0 to 750 um. It is the first
@@ -179,7 +180,7 @@ buffers' strip.
 The stage of 5d03a2d adds five steps ahead of the hold step:
 
 ==================================  ==============================================
-Step                                Count on B
+Step                                Count
 ==================================  ==============================================
 Chained rebuffer cells taken out    204 (every rebuffer cell whose only load is
                                     another one)
@@ -197,8 +198,9 @@ Detailed route                      0 violations; 1 antenna net, then 0
 
 The stage ran through ``make edit`` (8 threads, 51 minutes with both
 extractions). A copy without the via stacks ran beside it on a scratch
-copy of B (5 threads) and gave, from the flow's own extraction, setup
--0.41 ns, TNS -6.25 ns and hold -0.008 ns at burst_buf1.rd_data[7] SCD.
+copy of the base database (5 threads) and gave, from the flow's own
+extraction, setup -0.41 ns, TNS -6.25 ns and hold -0.008 ns at
+burst_buf1.rd_data[7] SCD.
 
 ``make signoff`` (12 threads) then built the final database, GDS and
 views and ran ``signoff run`` with every check (its drc took 5,460 s).
@@ -243,7 +245,7 @@ size, slack and electrical stayed open with the figures above (setup
 branches, mutants 29 of 30). It wrote ``runs/signoff.csv``.
 
 5. Far loads and stronger cells (b0a1289, reverted)
-====================================================
+===================================================
 
 Sign-off of 5d03a2d put the worst setup path at u_mf_bank.taps[44] Q to
 acc2[30]. The flow's extraction of the variant without vias showed the
@@ -253,23 +255,24 @@ stage of b0a1289 added two steps ahead of the SRAM clock step:
 
 - a net over 0.15 pF at the slow corner whose driver has less than
   0.3 ns of setup slack, or over 0.27 pF, keeps its loads within 100 um
-  and hands the rest to a buf_8 beside the driver (174 nets on B);
+  and hands the rest to a buf_8 beside the driver (174 nets);
 - cells on the worst path to each endpoint under 0.1 ns whose stage is
   over 0.25 ns take the next drive strength (313 cells).
 
-It ran on a scratch copy of B's ECO database (4 threads, beside the
-sign-off run of 5d03a2d). Detailed routing ended with 0 violations, but
-39 antenna nets took four antenna rounds to clear. The flow's final
-report, from the extraction of the hand-off views, compares as follows.
+It ran on a scratch copy of the base database after the ECO (4 threads,
+beside the sign-off run of 5d03a2d). Detailed routing ended with 0
+violations, but 39 antenna nets took four antenna rounds to clear. The
+flow's final report, from the extraction of the hand-off views, compares
+as follows.
 
-===========================  ====================  ====================
-Figure (flow's final report) 5d03a2d               b0a1289
-===========================  ====================  ====================
-Setup WNS, TNS (func, slow)  -0.284, -6.09 ns      -0.273, -3.77 ns
-Hold WNS, TNS (func, fast)   +0.022 ns             -0.051, -0.199 ns
-core_clk insertion, skew     2.774, 0.775 ns       2.898, 0.901 ns
-Cell area                    1,719,111 um2         1,725,153 um2
-===========================  ====================  ====================
+============================  ====================  ====================
+Figure (flow's final report)  5d03a2d               b0a1289
+============================  ====================  ====================
+Setup WNS, TNS (func, slow)   -0.284, -6.09 ns      -0.273, -3.77 ns
+Hold WNS, TNS (func, fast)    +0.022 ns             -0.051, -0.199 ns
+core_clk insertion, skew      2.774, 0.775 ns       2.898, 0.901 ns
+Cell area                     1,719,111 um2         1,725,153 um2
+============================  ====================  ====================
 
 The tap paths left the top of the list, but the worst path became
 u_mf_bank.u_index[0] to v_re[48], 55 stages of two-input gates with
@@ -284,7 +287,7 @@ itself: eco.tcl was left unchanged so that the ECO's database and its
 stamp stand, and is to source the shared file at its next change.
 
 6. make signoff from a clean clone (d74dfb6)
-===========================================
+============================================
 
 A clean clone of d74dfb6, in a scratch folder under ``/var/cache`` with
 an empty ``build/`` and HOME set to an empty folder, ran ``make signoff
@@ -294,39 +297,40 @@ detailed route after 95, antenna repair after 105, the ECO after 142 and
 the edit stage after 189; the final database and GDS stood at 190
 minutes, and ``signoff run`` started after the views and reports.
 
-The stage databases came out bit for bit equal to those of B, which had
-been built stage by stage at 8 threads: the same MD5 for 4_3_cts_repair,
-5_4_eco and 5_5_edit and for the final DEF, and a GDS whose geometry
-KLayout's LayoutDiff found identical (only the header's date differs).
-The flow's final report gave the same figures as B's (setup -0.284 ns,
-TNS -6.087 ns, hold +0.022 ns at the fast corner, 1,719,111 um2 of
-cells). ``signoff run`` with every check (12 threads, its
-drc 5,635 s) gave SIGNOFF OPEN with the same figures as the record run
-of B: 26 checks passed, size, slack and electrical open (setup
--0.28357 ns, hold +0.021859 ns), and its record check passed against
-``runs/signoff.csv``. Its lock check was not applicable, since the
-scratch folder has no lock beside it. The own checks then ran as
-``make signoff`` runs them: check-clock-tree failed as on B (core_clk
-insertion 2.774 ns, skew 0.775 ns against 0.6 ns), and check-scan,
-check-reset and check-topmetal2 passed, so ``make signoff`` ended with
-"an own check failed" and status 2, 5 hours 10 minutes after it
-started. The rebuild from committed files alone is thus shown for the
-flow of d74dfb6; the figures of B stand for it unchanged.
+The stage databases came out bit for bit equal to those of the base
+database, which had been built stage by stage at 8 threads: the same MD5
+for 4_3_cts_repair, 5_4_eco and 5_5_edit and for the final DEF, and a
+GDS whose geometry KLayout's LayoutDiff found identical (only the
+header's date differs). The flow's final report gave the same figures as
+that build (setup -0.284 ns, TNS -6.087 ns, hold +0.022 ns at the fast
+corner, 1,719,111 um2 of cells). ``signoff run`` with every check (12
+threads, its drc 5,635 s) gave SIGNOFF OPEN with the same figures as the
+record run of the edit stage of 5d03a2d: 26 checks passed, size, slack
+and electrical open (setup -0.28357 ns, hold +0.021859 ns), and its
+record check passed against ``runs/signoff.csv``. Its lock check was not
+applicable, since the scratch folder has no lock beside it. The own
+checks then ran as ``make signoff`` runs them: check-clock-tree failed
+as in section 4 (core_clk insertion 2.774 ns, skew 0.775 ns against
+0.6 ns), and check-scan, check-reset and check-topmetal2 passed, so
+``make signoff`` ended with "an own check failed" and status 2, 5 hours
+10 minutes after it started. The rebuild from committed files alone is
+thus shown for the flow of d74dfb6; the figures of the edit stage of
+5d03a2d stand for it unchanged.
 
 7. Useful skew, stronger drivers and a touch-up stage
 =====================================================
 
-A probe on B's final database, with sign-off's parasitics, read for each
-of the 69 failing endpoints the slack of the paths out of its register
-and its hold slack. The matched-filter registers acc2, v_re and v_im had
-4.5 to 6.7 ns of setup slack on their outgoing paths and 0.21 to
-0.80 ns of hold slack at their inputs, so a later clock mends them; the
-trellis registers had 0.04 to 1.5 ns on their outgoing paths. The edit
-stage gains three things ahead of its hold step:
+A probe on the final database of 5d03a2d, with sign-off's parasitics,
+read for each of the 69 failing endpoints the slack of the paths out of
+its register and its hold slack. The matched-filter registers acc2, v_re
+and v_im had 4.5 to 6.7 ns of setup slack on their outgoing paths and
+0.21 to 0.80 ns of hold slack at their inputs, so a later clock mends
+them; the trellis registers had 0.04 to 1.5 ns on their outgoing paths.
+The edit stage gains three things ahead of its hold step:
 
 - a driver whose output net has more than 90% of its capacitance
   limit at the slow corner takes the next stronger cell of its family
-  (upsize_overloaded_drivers; 19 cells on B, tap registers among them);
+  (upsize_overloaded_drivers; 19 cells, tap registers among them);
 - useful skew (delay_capture_clocks): a register under 0.05 ns of setup
   slack whose outgoing paths keep 0.3 ns and whose hold slack keeps
   0.08 ns gets a buf_2 in its clock, shared with such registers of its
@@ -340,12 +344,12 @@ it extracts the edit stage's routed database and repairs the hold,
 SRAM-input slew and capacitance misses that are left, with delay cells
 and stronger cells, routing only the nets that changed.
 
-Each variant ran on a scratch copy of B's ECO database, which is bit for
-bit that of the clean-clone rebuild of section 6. Tried and dropped on
-the way: moving a late clock leaf one level up the tree, to shorten the
-skew's late tail, moved its registers 0.45 to 0.6 ns earlier and broke
-hold at 22 of 30 leaves, and in a probe session without routing setup
-went to -6.40 ns; it was not kept.
+Each variant ran on a scratch copy of the base database after the ECO,
+which is bit for bit that of the clean-clone rebuild of section 6. Tried
+and dropped on the way: moving a late clock leaf one level up the tree,
+to shorten the skew's late tail, moved its registers 0.45 to 0.6 ns
+earlier and broke hold at 22 of 30 leaves, and in a probe session
+without routing setup went to -6.40 ns; it was not kept.
 
 ========================================  ====================  ====================  ====================
 Figure                                    5d03a2d (signed off)  edit stage, first     edit stage with SRAM
@@ -363,20 +367,21 @@ Cell area                                 1,719,111 um2         not measured    
 ========================================  ====================  ====================  ====================
 
 The first variant had neither SRAM margin. Its routing gave the clock
-net of burst_buf0, whose pin the SRAM clock step moves up the tree, 47 fF
-more than on B: the slew at A_CLK went from 0.161 to 0.291 ns at the fast
-corner, the SRAM's hold time from 0.328 to 0.424 ns, and hold at
-A_ADDR[4] from +0.107 to -0.049 ns. With the margins, hold was left at
--0.017 ns at burst_buf0 A_ADDR[0] and -0.014 and -0.012 ns at the D pins
-of taps[93] and taps[102], two tap registers that the capacitance step
-had made stronger, fed from bb_cfg registers whose clocks come 0.3 ns
-earlier; slew was left at 0.60 ns at metric_b1 A_DIN[14]. The worst
-setup path is now u_mf_bank.taps[123] to acc1[44] (-0.179 ns), a tap
-register that drives 177 fF into a buf_2, and the useful skew left 29
-trellis registers unchanged for want of slack after them (the worst,
-u_bwd_rec.u_trellis.digit[23], at -0.14 ns). The skew's late end moved
-from 2.774 to 2.853 ns: the stage caps useful skew at the latest clock
-it sees before its routing, and routing added the rest.
+net of burst_buf0, whose pin the SRAM clock step moves up the tree,
+47 fF more than on the edit stage of 5d03a2d: the slew at A_CLK went
+from 0.161 to 0.291 ns at the fast corner, the SRAM's hold time from
+0.328 to 0.424 ns, and hold at A_ADDR[4] from +0.107 to -0.049 ns. With
+the margins, hold was left at -0.017 ns at burst_buf0 A_ADDR[0] and
+-0.014 and -0.012 ns at the D pins of taps[93] and taps[102], two tap
+registers that the capacitance step had made stronger, fed from bb_cfg
+registers whose clocks come 0.3 ns earlier; slew was left at 0.60 ns at
+metric_b1 A_DIN[14]. The worst setup path is now u_mf_bank.taps[123] to
+acc1[44] (-0.179 ns), a tap register that drives 177 fF into a buf_2,
+and the useful skew left 29 trellis registers unchanged for want of
+slack after them (the worst, u_bwd_rec.u_trellis.digit[23], at
+-0.14 ns). The skew's late end moved from 2.774 to 2.853 ns: the stage
+caps useful skew at the latest clock it sees before its routing, and
+routing added the rest.
 
 The touch-up stage then ran on that database (``make final views``,
 12 threads; 13 minutes from its extraction to its routed database). It
@@ -416,13 +421,13 @@ insertion 2.853 ns, skew 0.854 ns against 0.6 ns), and check-scan,
 check-reset (on the RTL and the hand-off netlist) and check-topmetal2
 passed.
 
-Pictures: ``routed_b_edit.png`` (B after the edit stage of 5d03a2d) and
-``routed_b_touch.png`` (B after the touch-up stage of 4fbc84e), each the
+Pictures: ``routed_b_edit.png`` (the edit stage of 5d03a2d) and
+``routed_b_touch.png`` (the touch-up stage of 4fbc84e), each the
 flow's routed picture of its final database, scaled to 900 pixels wide
 by ImageMagick's convert.
 
 8. The clock window and sizing in the touch-up stage (c5e486d, 6398ece)
-========================================================================
+=======================================================================
 
 The own clock-tree check failed on the database of section 7 (core_clk
 skew 0.854 ns against 0.6 ns). Its arrivals at the slow corner, read from
@@ -460,7 +465,7 @@ extracted parasitics, so that the bb_cfg leaf read 2.64 ns in place of
 2.78 ns. The stage therefore reads its paths themselves and reads the
 extraction again after the clock moves.
 
-Each run below started from B's edit-stage database of 4fbc84e (12
+Each run below started from the edit-stage database of 4fbc84e (12
 threads); the figures are the flow's final report, from the extraction of
 the hand-off views, and the flow's clock report.
 
@@ -520,7 +525,7 @@ It wrote ``runs/signoff.csv``. ``make -f scripts/checks.mk
 check-clock-tree`` passed on it: core_clk insertion 2.635 ns and skew
 0.557 ns in func and shift.
 
-Picture: ``routed_b_window.png`` (B after the touch-up stage of
+Picture: ``routed_b_window.png`` (the touch-up stage of
 6398ece), the flow's routed picture of its final database, scaled to
 900 pixels wide and 64 colours by ImageMagick's convert.
 

@@ -5,17 +5,19 @@ Run record: first routed pass and first sign-off runs
 Two databases were taken past detailed routing. Figures are at the slow
 corner in func mode unless a line says otherwise.
 
-A. The routed database of 532c79c, whose RTL equals the frozen RTL, built
-   by the flow of 07a92bb and f96849d with the outline of growth allowance
-   1.35 (core 5,380,456 um2, 48.2% utilisation). Its clock-tree stage had
-   named 37 buffers like their nets; for the runs below those nets were
-   renamed with a ``_net`` suffix in a scratch session (no cell, wire or
-   connection changed). The flow now names them apart (996b62f).
-B. The rebuild of 996b62f and 91f5fa5 from synthesis, with the outline of
-   the RTL freeze (growth allowance 1.18, 52% utilisation).
+- The routed database of 532c79c at the larger outline. Its RTL equals
+  the frozen RTL, and the flow of 07a92bb and f96849d built it with the
+  outline of growth allowance 1.35 (core 5,380,456 um2, 48.2%
+  utilisation). Its clock-tree stage had named 37 buffers like their
+  nets; for the runs below those nets were renamed with a ``_net`` suffix
+  in a scratch session (no cell, wire or connection changed). The flow
+  now names them apart (996b62f).
+- The base database, the rebuild of 996b62f and 91f5fa5 from synthesis
+  with the outline of the RTL freeze (growth allowance 1.18, 52%
+  utilisation).
 
-1. Database A through every check
-=================================
+1. Routed database of 532c79c through every check
+=================================================
 
 Stages of the flow (its own reports):
 
@@ -68,20 +70,21 @@ row it has no via to TopMetal1, and it is fed from its west end alone.
 The SRAM grid's halo (20 um) ends 0.1 um under that rail, so the core
 grid puts no via on it. Not yet changed in the flow.
 
-The flow's own views of database A had been extracted with the kit's
+The flow's own views of this database had been extracted with the kit's
 max, nom and min rules made with magic. On this database they gave
 1,474 nets over 0.3 pF (12 with the pattern rules) and a slow-corner WNS
 of -14.7 ns, most of it coupling. The views now use the pattern rules
 with the corners' capacitance factors, which sign-off's note names.
 
-2. Timing ECO on database A
-===========================
+2. Timing ECO at the larger outline
+===================================
 
-The ECO stage of 996b62f (``flow/eco.tcl``) read database A's own
+The ECO stage of 996b62f (``flow/eco.tcl``) read the database's own
 extraction (within 1 ps of sign-off's WNS on this database), repaired
-slew, capacitance, setup and hold, and routed the touched nets again with
-antenna rounds: 838 cells new, moved or resized, 1,452 nets rerouted,
-0 DRC and 0 antenna violations at the end, 74 min on 6 threads with both extractions.
+slew, capacitance, setup and hold, and routed the touched nets again
+with antenna rounds: 838 cells new, moved or resized, 1,452 nets
+rerouted, 0 DRC and 0 antenna violations at the end, 74 min on 6 threads
+with both extractions.
 
 ``signoff run --only`` with the layout, logic and timing checks (all but
 drc, bench, coverage and mutants, which the ECO does not touch) then gave
@@ -97,12 +100,12 @@ that it put on a 0.21 pF net (fanout66287) became the new worst path
 (``paths_eco.txt``). The ECO of 91f5fa5 routes globally first and reads
 the SPEF over the global-route estimates, so that such nets are timed on
 their routes; and it removes chains of three or more rebuffer cells
-within 100 um (200 cells on database B), which had cost 0.7 ns on the
-worst path of B at global route.
+within 100 um (200 cells on the base database), which had cost 0.7 ns on
+its worst path at global route.
 
 The project's own checks ran on the ECO's final database, its GDS and
 its hand-off netlist (``make -f scripts/checks.mk``, with the chain report
-of database A's scan stage):
+of the scan stage of 532c79c):
 
 - check-scan passed: every chain of 6,341 flops (15 on core_clk of 373 to
   375 flops, one on ring_clk of 740) shifted 256 bits back in order, with
@@ -114,13 +117,43 @@ of database A's scan stage):
   ring_clk 1.059 ns and 0.151 ns. No clock-tree pin was over the SDC's
   slew limit.
 - check-reset failed on the netlist: scan_out[7] to scan_out[13] were
-  unknown after every reset, since database A's scan stage ended those
+  unknown after every reset, since the scan stage of 532c79c ended those
   chains on SRAM read-data flops, which have no reset. The RTL passed
   (14 resets, 0 unknown samples). The scan stage of 996b62f moves a flop
   with a reset to the end of each such chain.
 
-3. Database B
-=============
+The table compares the ECO's database at the larger outline with the
+specification's targets, from ``signoff run`` with every check before
+the ECO, with the layout, logic and timing checks after it, and from the
+own checks. The cell limit was 99,000 at the time.
+
+==============================  ===================  ======================
+Target                          Limit                After the ECO
+==============================  ===================  ======================
+Bench runs against the model    12 of 12             12 of 12 pass
+Overhead per 512-symbol burst   at most 16 cycles    13 cycles
+Line and branch coverage        at least 90%         99.8%, 98.6%
+Cells at synthesis              at most 99,000       104,115 (open)
+Setup WNS                       0 ns                 -0.880 ns (open)
+Setup TNS                       0 ns                 -104.2 ns
+Hold WNS                        0 ns                 met
+Slew and capacitance            Liberty and SDC      7 and 15 pins (open)
+Antennas                        none                 none
+Clock-pin slew at typical       at most 150 ps       214.3 ps (open)
+Insertion delay and skew        3.0 ns, 0.6 ns       2.639, 0.607 ns
+Static IR drop                  2% per rail          VSS 2.88% (open)
+DRC and LVS                     no marker, match     pass
+Equivalence                     proof                pass
+Gate-level simulation           bench                pass
+Scan flush, 16 chains           every chain          pass
+Control outputs after reset     none unknown         7 unknown (open)
+TopMetal2                       empty                empty
+Utilisation                     52%                  48.3%
+Core outline                    1.5:1                2,841.1 x 1,893.8 um
+==============================  ===================  ======================
+
+3. Base database
+================
 
 ========================  ========  ==========  ========  ========  ==========
 Stage                     WNS (ns)  TNS (ns)    Hold      Overflow  Note
@@ -132,35 +165,36 @@ global route              -1.199    -891.2      +0.174    0         52.4% utilis
 detailed route            n/a       n/a         n/a       0 DRC     40 min, 8 threads
 ========================  ========  ==========  ========  ========  ==========
 
-Antenna repair of B found 11 nets, and the rerouting ended with 0
-violations. B's own extraction then read setup WNS -2.107 ns (TNS
--153.2 ns) and hold -0.053 ns (slow) and -0.131 ns (fast).
+Antenna repair of the base database found 11 nets, and the rerouting
+ended with 0 violations. Its own extraction then read setup WNS
+-2.107 ns (TNS -153.2 ns) and hold -0.053 ns (slow) and -0.131 ns
+(fast).
 
-The ECO of 91f5fa5 on B removed 200 rebuffer cells in chains, after which
-the repair's start read -3.464 ns on its estimates, and setup repair
-reached -1.663 ns (estimated on global routes for the 2,801 cells that it
-added, moved or resized). The incremental global route of the 2,444
-touched nets then stopped on overflow (GRT-0116), and the stage failed.
-The ECO of 6d8495f lets that global route leave overflow to detailed
-routing. Run again, its repair came to the same -1.663 ns, and detailed
-routing of the touched nets ended with 0 violations after 9,124, 1,874,
-1,720 and 15 in its first passes. Its antenna round then found 15 nets
-and put 26 diodes, and the second detailed route stopped on the
-congested guides (DRT-0352). The ECO of fec28e9 repaired antennas on the
-global routes ahead of a single detailed route (10 nets, 22 diodes), and
-detailed routing then refused those guides at once (DRT-0352). The ECO
-of 87542a0 keeps the one detailed route that ended clean on 6d8495f and
-reports the antennas that it leaves, without repair. On B it ended with
-0 DRC and 15 antenna nets, all scan-input nets on Metal3, in 44 min on
-12 threads.
+The ECO of 91f5fa5 on the base database removed 200 rebuffer cells in
+chains, after which the repair's start read -3.464 ns on its estimates,
+and setup repair reached -1.663 ns (estimated on global routes for the
+2,801 cells that it added, moved or resized). The incremental global
+route of the 2,444 touched nets then stopped on overflow (GRT-0116), and
+the stage failed. The ECO of 6d8495f lets that global route leave
+overflow to detailed routing. Run again, its repair came to the same
+-1.663 ns, and detailed routing of the touched nets ended with 0
+violations after 9,124, 1,874, 1,720 and 15 in its first passes. Its
+antenna round then found 15 nets and put 26 diodes, and the second
+detailed route stopped on the congested guides (DRT-0352). The ECO of
+fec28e9 repaired antennas on the global routes ahead of a single
+detailed route (10 nets, 22 diodes), and detailed routing then refused
+those guides at once (DRT-0352). The ECO of 87542a0 keeps the one
+detailed route that ended clean on 6d8495f and reports the antennas that
+it leaves, without repair. On the base database it ended with 0 DRC and
+15 antenna nets, all scan-input nets on Metal3, in 44 min on 12 threads.
 
-B's final database, GDS and views were then built (``make gds``,
-``make final views``) and ``signoff run --record`` started on them with
-every check. The flow's own final report and sign-off agree to the
-picosecond:
+The final database, GDS and views after the ECO of 87542a0 were then
+built (``make gds``, ``make final views``) and ``signoff run --record``
+started on them with every check. The flow's own final report and
+sign-off agree to the picosecond:
 
 ====================  ============  ============
-Figure                B before ECO  B after ECO
+Figure                Before ECO    After ECO
 ====================  ============  ============
 Setup WNS (ns)        -2.107        -2.873
 Setup TNS (ns)        -153.2        -33.8
@@ -179,31 +213,33 @@ than buf_1 or a placement that keeps each filter-bank tap beside its
 loads.
 
 
-Global routing of B timed the slow corner at 1.12 times the nominal
-capacitance, and so read 0.7 ns worse than A did at the same stage. Its
-repair stopped at -1.199 ns. The congestion map
-(``congestion_996b62f.png``) is densest in the channel east of the burst
-SRAM strip, where the detours of section 1 pass. Seven scan chains had
-their last flop moved, so that every chain ends on a flop with a reset.
+Global routing of the base database timed the slow corner at 1.12 times
+the nominal capacitance, and so read 0.7 ns worse than the routed
+database of 532c79c at the same stage. Its repair stopped at -1.199 ns.
+The congestion map (``congestion_996b62f.png``) is densest in the
+channel east of the burst SRAM strip, where the detours of section 1
+pass. Seven scan chains had their last flop moved, so that every chain
+ends on a flop with a reset.
 
-The whole run on B gave these results by the time of writing. Passed:
-lock, design, structure, bench, equiv, crossings, placement, coverage,
-grid, parasitics, corners, constrained, exceptions, sdc, power, routing,
-macros, gatesim, mutants, lvs and rtl (264 of 20,834 compare points
-by 20,000 random cycles rather than proof). Open: size, slack and electrical as above,
-antenna (15 scan-input nets on Metal3, worst ratio 1028.6 against 200),
-clocks (3 clock pins over 150 ps at the typical corner, worst 496.7 ps at
+The whole run on the base database gave these results by the time of
+writing. Passed: lock, design, structure, bench, equiv, crossings,
+placement, coverage, grid, parasitics, corners, constrained, exceptions,
+sdc, power, routing, macros, gatesim, mutants, lvs and rtl (264 of
+20,834 compare points by 20,000 random cycles rather than proof). Open:
+size, slack and electrical as above, antenna (15 scan-input nets on
+Metal3, worst ratio 1028.6 against 200), clocks (3 clock pins over
+150 ps at the typical corner, worst 496.7 ps at
 u_smp_in.fill_carrier[2]) and ir (VSS 4.99%, 59.9 mV, at the west edge
-beside the burst SRAM strip). The first whole run on B was stopped with
-the session before drc ended. A second whole run with ``--record`` on
-the same final database and GDS (6 threads) ended after 5,521 s: drc
-passed every item, and every other result was as above. It wrote
+beside the burst SRAM strip). The first whole run was stopped with the
+session before drc ended. A second whole run with ``--record`` on the
+same final database and GDS (6 threads) ended after 5,521 s: drc passed
+every item, and every other result was as above. It wrote
 ``runs/signoff.csv``; its only failure outside the pending list was the
 pending row for the record itself, which nothing failed under any more
 and which was then removed. Its verdict was therefore SIGNOFF FAIL, and
 with that row gone the same results stand as SIGNOFF OPEN.
 
-The project's own checks on B's final database, GDS and hand-off
+The project's own checks on the final database, GDS and hand-off
 netlist:
 
 - check-scan passed (16 chains, 6,341 flops, 256 bits a chain).
@@ -217,6 +253,8 @@ netlist:
   now end on datapath flops, which take unknown data from the SRAM models.
   The RTL passed.
 
-Pictures: ``placement_996b62f.png`` (B placed), ``congestion_996b62f.png``
-(B at global route), ``routed_532c79c_eco.png`` (A after the ECO) and
-``routed_b_87542a0.png`` (B after the ECO).
+Pictures: ``placement_996b62f.png`` (the base database placed),
+``congestion_996b62f.png`` (the base database at global route),
+``routed_532c79c_eco.png`` (the routed database of 532c79c after the
+ECO of 996b62f) and ``routed_b_87542a0.png`` (the base database after
+the ECO of 87542a0).

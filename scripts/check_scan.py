@@ -17,12 +17,24 @@ CHAINS = 16
 # 15 chains on core_clk and one on ring_clk, by the specification
 CLOCK_CHAINS = {"core_clk": 15, "ring_clk": 1}
 
+# Ten single-port SRAMs, and the array of their behavioural model
+MEMORIES = 10
+MACRO = re.compile(r"^RM_IHPSG13_1P_(\d+)x(\d+)_")
+MACRO_ARRAY = "i_SRAM_1P_behavioral_bm_bist.memory"
+
 CHAIN_HEADER = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s*$")
 CHAIN_LINE = re.compile(r"^\s*(\d+)\s+(\d+)\s+(\S+)\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 CHAIN_RESULT = re.compile(r"^SCAN_CHAIN chain=(\d+) length=(\d+) compared=(\d+) mismatched=(\d+)$")
 FLUSH_RESULT = re.compile(r"^SCAN_FLUSH pattern=(\d+) zeros=(\d+) ones=(\d+) "
                           r"order_wrong=(\d+) order_reverse=(\d+) flops=(\d+)$")
+FUNCTION_RESULT = re.compile(r"^SCAN_FUNCTION symbols=(\d+) bursts=(\d+) cycles=(\d+)$")
+MEMORY_RESULT = re.compile(r"^SCAN_MEMORY memory=(\d+) words=(\d+) written=(\d+) unknown=(\d+) "
+                           r"shift_changed=(\d+) final_changed=(\d+)$")
+CHANGED = re.compile(r"^CHANGED memory=(\d+) address=(\d+) phase=\s*(\w+) was=(\S+) now=(\S+)$")
+
+# Two bursts of the bench, one a pair of buffers
+BURSTS = 2
 
 
 class Failure(Exception):
@@ -95,7 +107,11 @@ def read_report(path):
 
 
 def check_netlist(path, chains):
-    """Every listed flop must be a scan flop of the netlist."""
+    """Every listed flop must be a scan flop of the netlist.
+
+    Returns the count of scan flops on no chain, and the SRAMs as
+    (instance, depth, width) in name order.
+    """
     if not path.is_file():
         raise Failure(f"missing netlist {path}")
     cells = {}
@@ -112,10 +128,20 @@ def check_netlist(path, chains):
         raise Failure(f"{len(plain)} flops of the report are not scan flops, first {plain[0]} "
                       f"({cells[plain[0]]})")
     unlisted = [name for name, cell in cells.items() if cell.startswith("sg13g2_sdf")]
-    return len(unlisted) - sum(len(chain) for chain in chains)
+
+    memories = []
+    for name, cell in sorted(cells.items()):
+        macro = MACRO.match(cell)
+        if macro:
+            memories.append((name, int(macro.group(1)), int(macro.group(2))))
+    if len(memories) != MEMORIES:
+        raise Failure(f"{path} holds {len(memories)} SRAMs, the specification has {MEMORIES}")
+    if len({depth for _, depth, _ in memories}) != 1 or max(width for _, _, width in memories) > 64:
+        raise Failure(f"the SRAMs of {path} differ in depth or are wider than 64 bits")
+    return len(unlisted) - sum(len(chain) for chain in chains), memories
 
 
-def write_header(path, chains, ring_chains):
+def write_header(path, chains, ring_chains, memories):
     lengths = [len(chain) for chain in chains]
     starts = [sum(lengths[:chain]) for chain in range(CHAINS)]
     ring_mask = sum(1 << chain for chain in ring_chains)
@@ -137,6 +163,31 @@ def write_header(path, chains, ring_chains):
         for name in chain:
             lines.append(f"assign flop_outputs[{index}] = dut.\\{name} .Q;")
             index += 1
+
+    # Hierarchical access to the SRAM models' arrays
+    widths = [width for _, _, width in memories]
+    arrays = [f"dut.\\{name} .{MACRO_ARRAY}" for name, _, _ in memories]
+    lines += [
+        f"localparam int MEMORIES = {len(memories)};",
+        f"localparam int DEPTH = {memories[0][1]};",
+        f"localparam logic [{32 * len(memories) - 1}:0] MEMORY_WIDTHS = {packed(widths)};",
+        "function automatic logic [63:0] memory_word(input int memory, input int address);",
+        "  case (memory)",
+    ]
+    lines += [f"    {index}: return 64'({array}[address]);" for index, array in enumerate(arrays)]
+    lines += [
+        "    default: return 'x;",
+        "  endcase",
+        "endfunction",
+        "task automatic memory_load(input int memory, input int address, input logic [63:0] word);",
+        "  case (memory)",
+    ]
+    lines += [f"    {index}: {array}[address] = word[{width - 1}:0];"
+              for index, (array, width) in enumerate(zip(arrays, widths))]
+    lines += [
+        "  endcase",
+        "endtask",
+    ]
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -151,8 +202,8 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     try:
         chains, ring_chains = read_report(arguments.report)
-        unchained = check_netlist(arguments.netlist, chains)
-        write_header(work / "scan_chains.svh", chains, ring_chains)
+        unchained, memories = check_netlist(arguments.netlist, chains)
+        write_header(work / "scan_chains.svh", chains, ring_chains, memories)
 
         image = work / "scan_flush.vvp"
         image.unlink(missing_ok=True)
@@ -171,7 +222,12 @@ def main():
         results = {int(match.group(1)): tuple(map(int, match.groups()[1:])) for match in results if match}
         flush = [FLUSH_RESULT.match(line) for line in text]
         flush = [match for match in flush if match]
-        if status != 0 or len(results) != CHAINS or len(flush) != 1:
+        function = [FUNCTION_RESULT.match(line) for line in text]
+        function = [match for match in function if match]
+        contents = [MEMORY_RESULT.match(line) for line in text]
+        contents = {int(match.group(1)): tuple(map(int, match.groups()[1:])) for match in contents if match}
+        if (status != 0 or len(results) != CHAINS or len(flush) != 1 or len(function) != 1
+                or sorted(contents) != list(range(MEMORIES))):
             raise Failure(f"the flush did not finish (status {status}, see {work / 'flush.log'})")
     except (Failure, ModelError) as failure:
         print(f"check-scan FAIL: {failure}")
@@ -190,21 +246,48 @@ def main():
                         f"gives{hint}")
     if unchained:
         print(f"  {unchained} scan flops of the netlist are on no chain of the report")
+
+    # SRAM contents through the flush
+    symbols, bursts, cycles = map(int, function[0].groups())
+    if bursts != BURSTS:
+        problems.append(f"function mode: {bursts} of {BURSTS} bursts ({symbols} symbols taken) left "
+                        f"the LLR port within {cycles} cycles")
+    for memory, (name, _, _) in enumerate(memories):
+        words, written, unknown, shift_changed, final_changed = contents[memory]
+        if written == 0:
+            problems.append(f"no word of {name} was written through its port in function mode")
+        if shift_changed:
+            problems.append(f"{shift_changed} of {words} words of {name} changed during shift")
+        elif final_changed:
+            problems.append(f"{final_changed} of {words} words of {name} changed after the return "
+                            f"to function mode")
     for line in text:
         if line.startswith(("MISMATCH", "ORDER")):
             print(f"  {line}")
+        changed = CHANGED.match(line)
+        if changed:
+            memory, address, phase, was, now = changed.groups()
+            name, _, width = memories[int(memory)]
+            digits = -(-width // 4)
+            print(f"  CHANGED {name} word {address} in {phase} mode: {now[-digits:]}, was {was[-digits:]}")
 
     lengths = [results[chain][0] for chain in range(CHAINS)]
+    depth = contents[0][0]
+    written = sorted({contents[memory][1] for memory in range(MEMORIES)})
+    written = f"{written[0]}" if len(written) == 1 else f"{written[0]} to {written[-1]}"
+    unknown = sum(contents[memory][2] for memory in range(MEMORIES))
     figures = (f"{CHAINS} chains ({CHAINS - len(ring_chains)} on core_clk, {len(ring_chains)} on ring_clk), "
                f"lengths {min(lengths)} to {max(lengths)}, {flops} flops; {pattern} bits a chain with runs "
-               f"of {zeros} zeros and {ones} ones; netlist {arguments.netlist}")
+               f"of {zeros} zeros and {ones} ones; {MEMORIES} SRAMs of {depth} words preloaded, {written} "
+               f"words of each written through its port by {bursts} bursts ({unknown} unknown), read back "
+               f"from the models' arrays; netlist {arguments.netlist}")
     for problem in problems:
         print(f"  {problem}")
     if problems:
         print(f"check-scan FAIL: {figures}")
         return 1
-    print(f"check-scan PASS: every bit returned in order at each scan_out, and every flop held "
-          f"the bit of its report position; {figures}")
+    print(f"check-scan PASS: every bit returned in order at each scan_out, every flop held "
+          f"the bit of its report position, and every SRAM word came through the flush; {figures}")
     return 0
 
 

@@ -27,11 +27,12 @@ CHECKS_TCL  := openroad -no_init -no_splash -exit -threads $(THREADS)
         check-reset check-reset-broken \
         check-topmetal2 check-topmetal2-broken \
         check-clock-tree check-clock-tree-broken \
-        check-scan check-scan-broken
+        check-scan check-scan-broken check-scan-sram-broken
 
 checks: check-reset check-topmetal2 check-clock-tree check-scan
 
-checks-broken: check-reset-broken check-topmetal2-broken check-clock-tree-broken check-scan-broken
+checks-broken: check-reset-broken check-topmetal2-broken check-clock-tree-broken check-scan-broken \
+               check-scan-sram-broken
 
 # ------------------------------------------------------------------
 # Control outputs after reset, four-state
@@ -136,3 +137,17 @@ check-scan-broken:
 	$(EXPECT_FAIL) check-scan "came back wrong at scan_out" -- \
 	    python3 scripts/check_scan.py --netlist $(SCAN_BROKEN)/snowfinch_det.v --report $(SCAN_REPORT) \
 	    --work $(SCAN_BROKEN)
+
+# Bad input: a copy of the netlist in which A_MEN of one SRAM takes the
+# net of its A_WEN, which test_mode does not gate, so that the memory is
+# written in shift whenever the scanned write enable is high.
+SCAN_SRAM_BROKEN := $(CHECKS_DIR)/scan_sram_broken
+SCAN_SRAM        := rev_buf1.sram
+
+check-scan-sram-broken:
+	rm -rf $(SCAN_SRAM_BROKEN)
+	mkdir -p $(SCAN_SRAM_BROKEN)
+	python3 tests/scan_sram_broken_netlist.py $(FINAL_NETLIST_SCAN) $(SCAN_SRAM_BROKEN)/snowfinch_det.v $(SCAN_SRAM)
+	$(EXPECT_FAIL) check-scan "words of $(SCAN_SRAM) changed during shift" -- \
+	    python3 scripts/check_scan.py --netlist $(SCAN_SRAM_BROKEN)/snowfinch_det.v --report $(SCAN_REPORT) \
+	    --work $(SCAN_SRAM_BROKEN)

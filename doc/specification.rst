@@ -984,7 +984,166 @@ budgets of 4.6 ns out and 4.2 ns in. It is an ECO on the routed base database:
 the clock tree, SRAM placement and power grid are frozen, at most 2% of the
 standard-cell instances are added or moved, and new flops join existing clock
 leaves and scan chains. The function is unchanged and is proved equivalent
-to the frozen RTL.
+to the frozen RTL. Its constraints source the base's shared file and set only
+the two LLR maximum delays again in function mode. Shift mode keeps the base
+budgets, because there the sign-off limits hold every port to 3.3 ns.
+
+The plan below rests on a trial on the base database of 2a0cca2, which moved
+the pins in memory and timed the LLR ports before any edit (run record
+"Revision B trial").
+
+North pins
+----------
+
+The free part of the north edge runs from 1,660.64 um, one 40 um channel east
+of ``mf_buf1``, to the core's east edge at 2,726.40 um. The 22 LLR pins stand
+in one group at its west end, close to the east island. They are drawn on
+Metal2, the base's layer for north and south pins, as 0.20 x 0.72 um
+rectangles at the top edge of the die (y = 1,832.58 to 1,833.30 um), two
+Metal2 tracks (0.96 um) apart.
+
+The port registers and output buffers stand south of the east island
+(y = 775 to 805 um, x = 2,136 to 2,714 um), and the input buffer of
+``llr_ready`` at its north-west corner. Over the island only Metal5 is free,
+so every port wire runs west below it and north in the channel west of it.
+The group therefore ends one macro halo (20 um) west of the island's west
+edge (2,212.32 um), and each wire is as short as its Manhattan distance. The
+pins are ordered by function from west to east. The group spans only
+20.16 um, so ordering the pins by the places of their port cells instead
+would shorten the port wires by 4 um in 30,271 um. The pin places are listed
+below.
+
+========  ========================================  ====================
+Order     Port                                      Centre x (um)
+========  ========================================  ====================
+1         ``llr_ready``                             2,171.52
+2         ``llr_valid``                             2,172.48
+3         ``llr_first``                             2,173.44
+4         ``llr_last``                              2,174.40
+5 to 16   ``llr_data[0]`` to ``llr_data[11]``       2,175.36 to 2,185.92
+17 to 22  ``llr_carrier[0]`` to ``llr_carrier[5]``  2,186.88 to 2,191.68
+========  ========================================  ====================
+
+Budgets
+-------
+
+Port budgets count from the mean ``core_clk`` arrival at the port registers,
+which revision B cannot move. With the period of 8.333 ns and 0.25 ns of
+setup uncertainty, the block keeps the remainder of the cycle for its own part
+of each path, as given below. For an output that part is the launching
+register's clock offset from the mean, clock to Q, the output buffer and the
+port wire. For ``llr_ready`` it is the port wire, the logic to the capturing
+register, its setup time and its clock offset from the mean. Every delay
+inside is late-derated by 5% (OCV), so 3.483 ns holds about 3.32 ns of
+nominal delay and 3.883 ns about 3.70 ns.
+
+=============================================  ==========  ===============
+Quantity                                       Output      ``llr_ready``
+=============================================  ==========  ===============
+Period                                         8.333 ns    8.333 ns
+Outside the block, revision B                  4.600 ns    4.200 ns
+Setup uncertainty                              0.250 ns    0.250 ns
+Left inside the block, revision B              3.483 ns    3.883 ns
+Left inside the block, base (3.3 ns outside)   4.783 ns    4.783 ns
+Used at the north pins, worst port (trial)     2.012 ns    3.418 ns
+=============================================  ==========  ===============
+
+The minimum delays stay 0 ns, so each port path must be longer than the hold
+uncertainty of 0.05 ns plus its register's clock offset at the fast corner.
+The longer port wires only add to that.
+
+Trial results
+-------------
+
+The trial timed setup at the slow corner and hold at the fast corner, with
+the routed parasitics for every net but the 22 port nets, whose wires were
+estimated from placement at each corner's extraction factor. In the same
+sessions the base ports gave exactly the slack that sign-off read on the base.
+The worst port of each group is listed below.
+
+=========  ==================  ==================  ===================  ===================
+Group      Base setup (ns)     Base hold (ns)      North setup (ns)     North hold (ns)
+=========  ==================  ==================  ===================  ===================
+ready      +1.645              +0.136              +0.465               +0.266
+marks      +3.351              +0.199              +1.471               +0.342
+data       +3.449              +0.150              +1.484               +0.364
+carrier    +3.859              +0.157              +2.041               +0.394
+=========  ==================  ==================  ===================  ===================
+
+The output wires grow from 29 to 783 um to 1,033 to 1,565 um, and
+``llr_ready``'s from 598 to 831 um. An output loses 1.3 ns to its tighter
+budget and 0.24 to 0.67 ns to its longer wire. ``llr_ready`` loses 0.9 ns to
+its budget and 0.28 ns to its wire, and keeps 0.465 ns. The limit for
+proceeding without an edit was 0.30 ns of setup, which covers the estimate's
+error on a wire of 1 mm and a detour of the router, and 0.05 ns of hold.
+Every port meets both.
+
+ECO edits
+---------
+
+The ECO moves the 22 pins, takes the wires off the 22 port nets and routes
+them again (incremental global route, detailed route), and repeats the
+antenna check on them. No cell moves, changes size or is added, and no flop
+is added. ``llr_ready`` keeps its antenna diode beside its input buffer at
+the inner end of the new wire. If the extracted setup slack of
+``llr_ready`` after routing falls below 0.30 ns, the five ``sg13g2_buf_1``
+buffers on its worst path (``place61465`` and ``place50765`` to
+``place50768``) take the next size. If an output falls below it, its output
+buffer moves half-way along its wire. Neither is expected from the trial.
+
+New registers, clock leaves and scan
+------------------------------------
+
+The ECO adds no flop. The rule below binds any later change that does, for
+example a copy of a port register near the pins.
+
+Every port register is clocked by the drain's clock gate ``u_cg_llr_out``.
+A copy must hang on a leaf of that gate, because the gate's enable is not part
+of the register's D logic, so a copy on any other leaf would take new data
+while the original holds. The leaf is the nearest one of that gate with fewer
+than 8 sinks, the fanout limit of the kit. In the base the nearest such leaf
+to the pins is ``touch_lift_77_net`` (2 sinks, driver at 2,167.7 / 950.7 um),
+897 um away, and every other leaf of the gate is farther. A flop at the pins
+would therefore need about 900 um of clock wire from a frozen tree, which is
+a further reason to keep the registers where they are.
+
+All 22 port registers lie on scan chain 14 (``core_clk``), at positions 35
+to 344. A new flop is stitched directly behind the register that it copies:
+its scan input takes that register's Q, and its Q takes over the scan input
+of the register's successor. Chain 14 then grows by one flop for each, the
+chain report of revision B lists the new order, and the scan flush of
+revision B reads that report.
+
+Change count
+------------
+
+The count is taken over the standard-cell instances of the base other than
+fill cells, which carry no net and are replaced wherever a cell moves. The
+base has no tap or decap cells. Sign-off's frozen-layout figures give the
+changes: cells added, removed, resized and moved, summed. The base database
+holds the instances below, counted by a query of the trial.
+
+=====================================  =========
+Kind                                   Instances
+=====================================  =========
+Logic gates, inverters included        97,785
+Registers                              6,341
+Clock gates                            5
+Repair buffers                         23,031
+Hold delay cells                       1,268
+Port buffers                           95
+Clock tree buffers and inverters       2,079
+Tie cells                              2,216
+Antenna diodes                         261
+Standard cells other than fill         133,081
+Fill cells                             211,379
+SRAMs                                  10
+=====================================  =========
+
+Logic gates, registers and clock gates make 104,131 instances, the 104,115
+logic cells of the flow's synthesis and the 16 scan-output gates of the edit
+stage. The bound is 2% of 133,081, that is 2,661 changed instances. The ECO
+plans none, and the fallbacks above change at most 26.
 
 Planned size
 ============

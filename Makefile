@@ -295,6 +295,7 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 
 # The own checks are kept in their own file.
 -include scripts/checks.mk
+-include formal/formal.mk
 
 OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2
 

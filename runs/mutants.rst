@@ -109,17 +109,63 @@ mutant 103.
 Survivor 17
 ===========
 
-Mutant 17 cannot be seen at the ports. The macro changes DOUT only at an
-edge with MEN and REN, that is at a read, and every read sets
-``read_pending`` for the next edge. The unchanged register therefore takes
-each new DOUT value at the same edge as the mutant, and between reads both
-hold it. They differ only where a core reset falls between a read and its
-capture, and that reset also clears the valid bits in ``bwd_rec`` that would
-use the word. A k-induction proof (SymbiYosys, ``smtbmc`` with z3) of the two
-registers beside a model of the macro's DOUT, with the data used two edges
-after its read behind the same reset, shows them equal wherever the data is
-used. The same model fails when they are compared in every cycle. The proof
-was run on a scratch model and is not kept in the repository.
+Mutant 17 holds ``read_pending`` of ``metric_b1`` at 1 (the draw records it
+as ``rtl/sram_512x32.sv:41: metric_b1.read_pending stuck at 1``), so the
+wrapper takes DOUT at every edge. The macro changes DOUT only at an edge
+with MEN and REN, that is at a read, and every read sets ``read_pending``
+for the next edge. The unchanged register therefore takes each new DOUT
+value at the same edge as the mutant, and between reads both hold it. They
+differ only where a core reset falls on a read or in the cycle after it,
+because the reset clears ``read_pending`` but not the macro's read. The
+difference lasts until the next read is captured with the reset released,
+and that reset also clears the valid bits in ``bwd_rec`` that would use the
+word.
+
+The proof is kept in ``formal/`` and runs with ``make -f formal/formal.mk
+formal-mutant17``. It is a miter of the unchanged wrapper and a copy that
+the target writes with sed into ``build/formal/mutant17``, where ``if
+(read_pending)`` becomes ``if (1'b1)``. That condition is the register's only
+reader, so the edit is the stuck-at-1 of the draw. Both copies take the same
+inputs and each instantiates a formal model of the macro
+(``formal/sram_macro_512x32.sv``). The model restates the kit's behavioural
+core, which the bench simulates because the sign-off configuration names no
+model of its own: a write merges DIN under BM, a read loads DOUT from the
+array, a read with WEN loads the merged word, and DOUT holds otherwise. The
+miter asserts equal ``rd_data`` in every cycle outside the window above,
+which a monitor opens on a read cut by a reset and closes at the next read
+captured with ``rst_n`` high in both cycles. Two more assertions are the
+induction invariants: the copies hold the same array and the same DOUT.
+Every register and the array start at zero, as in the sign-off command's own
+equivalence proofs. SymbiYosys proves it by k-induction (``prove`` mode,
+depth 4, ``smtbmc`` with z3, one process).
+
+The same miter compared in every cycle must fail, and so must a visible
+change (the capture stuck at 0, the change of mutant 112). Both runs pass
+only on that failure, through the same expected-failure script as the
+project's other checks. The runs on the working tree of 8fde75a printed the
+lines below, through the Makefile with ``formal/formal.mk`` included. An
+earlier run of the proof on a less loaded machine took 497 s.
+
+=================================  ============================  ===================================  ======
+Target                             Mutated wrapper               sby                                  Time
+=================================  ============================  ===================================  ======
+``formal-mutant17``                ``read_pending`` stuck at 1   DONE (PASS, rc=0), successful        601 s
+                                                                 proof by k-induction
+``formal-mutant17-every-cycle``    ``read_pending`` stuck at 1,  DONE (FAIL, rc=2), failed            298 s
+                                   compared in every cycle       assertion ``a_equal`` at step 2
+``formal-mutant17-broken``         capture stuck at 0            DONE (FAIL, rc=2), failed            167 s
+                                                                 assertion ``a_equal`` at step 2
+=================================  ============================  ===================================  ======
+
+In the every-cycle counterexample ``rst_n`` is low from the start, and the
+first edge writes 40002924 to address 10d with a read (write-through). The
+mutant shows the word after the second edge, while the unchanged wrapper
+keeps 0. Most of the proof's time goes to the induction step over the two
+16-kbit arrays.
+
+The proof covers the wrapper alone. That ``bwd_rec`` never uses the word of
+``metric_b1`` inside the window rests on the reset argument above and on the
+core-reset steps of the bench, not on a proof of the whole design.
 
 Figures
 =======
@@ -145,8 +191,10 @@ The survivor is listed below with its reason.
 ======  ==============================  ==============================================================
 Number  Location                        Reason
 ======  ==============================  ==============================================================
-17      sram_512x32.sv, read_pending    DOUT changes only at a read, which the unchanged register
-                                        also captures, so no port sees it (proof above)
+17      sram_512x32.sv, read_pending    The wrapper's output is equal in every cycle except after a
+                                        core reset cuts a read, until the next capture
+                                        (``formal-mutant17``), and that reset clears the bwd_rec
+                                        valid bits that would use the word
 ======  ==============================  ==============================================================
 
 The new steps were not run on the netlists, and the scan flush simulation

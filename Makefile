@@ -299,22 +299,38 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 
 OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2
 
+# Each sign-off run takes half the machine, so that the base's runs
+# beside revision B's ECO and sign-off.
+SIGNOFF_THREADS ?= 6
+
+# Revision B, the north-edge ECO on the base's final database
+-include eco/revb/revb.mk
+
 # The sign-off command's status is kept, so that the own checks run
 # after it whatever its verdict, and make signoff fails on either.
 signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
              $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 	@mkdir -p $(BUILD_ROOT)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_ROOT)/signoff/full; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_ROOT)/signoff/full; \
 	    echo $$? > $(BUILD_ROOT)/signoff/full.status
 
-# The own checks run to the end even where one fails (make -k), the
-# four-state reset check on the hand-off netlist as well as the RTL.
-signoff: signoff-run
-	$(MAKE) -k FINAL_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(OWN_CHECKS); \
-	    checks=$$?; \
+# The base is built first on THREADS. Its sign-off then runs beside
+# revision B's stages and sign-off. The own checks run to the end even
+# where one fails (make -k), the four-state reset check on each hand-off
+# netlist as well as the RTL.
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
+         $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
+	$(MAKE) -j 2 signoff-run revb-signoff-run
+	$(MAKE) -k FINAL_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(OWN_CHECKS); base=$$?; \
+	    $(MAKE) -k revb-checks revb-changes; revb=$$?; \
+	    failed=0; \
 	    test "$$(cat $(BUILD_ROOT)/signoff/full.status)" = 0 || \
-	        { echo "signoff run failed, see $(BUILD_ROOT)/signoff/full"; exit 1; }; \
-	    test $$checks = 0 || { echo "an own check failed"; exit 1; }
+	        { echo "signoff run of the base failed, see $(BUILD_ROOT)/signoff/full"; failed=1; }; \
+	    test "$$(cat $(REVB_SIGNOFF).status)" = 0 || \
+	        { echo "signoff run of revision B failed, see $(REVB_SIGNOFF)"; failed=1; }; \
+	    test $$base = 0 || { echo "an own check of the base failed"; failed=1; }; \
+	    test $$revb = 0 || { echo "an own check of revision B failed"; failed=1; }; \
+	    test $$failed = 0
 
 # ------------------------------------------------------------------
 # CI: synthesis through global placement, then the checks
@@ -335,27 +351,49 @@ FORCE:
 # ------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/snowfinch_det.toml
-CI_CHECKS      := model function mutants coverage flow early
+
+# CI has the machine to itself. The checks of the RTL run in one line
+# and the flow with its early check in another, side by side, each on a
+# fixed share of 14 of the 15 cores, so that runs repeat.
+CI_LOGIC          := model function mutants coverage
+CI_LAYOUT         := flow early
+CI_CHECKS         := $(CI_LOGIC) $(CI_LAYOUT)
+CI_LOGIC_THREADS  := 8
+CI_LAYOUT_THREADS := 6
+CI_DIR            := $(BUILD_ROOT)/ci
 
 # Mutants and coverage run on a fixed number of cores, so that their
-# time in CI stays as measured.
+# time stays as measured.
 CHECK_THREADS  ?= 3
-
-# CI has the machine to itself, so every check of make ci runs on one
-# fixed count that leaves a core of the 15 for make and the shell.
-CI_THREADS     := 14
 
 .PHONY: ci ci-model ci-function ci-mutants ci-coverage ci-early
 
+# Each check's output goes to its log, printed once both lines end,
+# with its status and time.
+define ci_line
+	for check in $(1); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory THREADS=$(2) CHECK_THREADS=$(2) ci-$$check \
+	      > $(CI_DIR)/$$check.log 2>&1; \
+	  echo "$$check $$? $$(( $$(date +%s) - start ))"; \
+	done > $(CI_DIR)/$(3).status
+endef
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	( $(call ci_line,$(CI_LOGIC),$(CI_LOGIC_THREADS),logic) ) & \
+	( $(call ci_line,$(CI_LAYOUT),$(CI_LAYOUT_THREADS),layout) ) & \
+	wait; \
+	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
-	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_THREADS) ci-$$check; \
-	  then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "CI check $$check failed"; fi; \
+	  echo "=== ci-$$check"; cat $(CI_DIR)/$$check.log 2>/dev/null; \
+	  line=$$(grep -h "^$$check " $(CI_DIR)/logic.status $(CI_DIR)/layout.status 2>/dev/null); \
+	  set -- $$line; \
+	  if [ "$$2" = 0 ]; then passed=$$((passed + 1)); echo "CI check $$check passed in $$3 s"; \
+	  else failed=$$((failed + 1)); echo "CI check $$check failed (status $${2:-none}, $${3:-?} s)"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $(words $(CI_CHECKS))
 
 ci-model:
 	python3 -m model.checks

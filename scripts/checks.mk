@@ -91,11 +91,12 @@ CLOCK_SKEW_MAX_NS    := 0.6
 
 # The final database is timed with the views' SPEF; any other database
 # needs CLOCK_ESTIMATE=1, for parasitics estimated from its placement.
-CLOCK_DB   ?= $(FLOW_FINAL)/snowfinch_det.odb
-CLOCK_SPEF ?= $(FLOW_VIEWS)/snowfinch_det_{corner}.spef
+CLOCK_DB          ?= $(FLOW_FINAL)/snowfinch_det.odb
+CLOCK_SPEF        ?= $(FLOW_VIEWS)/snowfinch_det_{corner}.spef
+CLOCK_CONSTRAINTS ?= constraints
 
 CLOCK_TREE = python3 scripts/check_clock_tree.py --latency-max $(CLOCK_LATENCY_MAX_NS) \
-             --skew-max $(CLOCK_SKEW_MAX_NS) --threads $(THREADS)
+             --skew-max $(CLOCK_SKEW_MAX_NS) --constraints $(CLOCK_CONSTRAINTS) --threads $(THREADS)
 
 check-clock-tree:
 	$(CLOCK_TREE) --db $(CLOCK_DB) $(if $(CLOCK_ESTIMATE),--estimate,--spef '$(CLOCK_SPEF)') \

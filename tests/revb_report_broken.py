@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# revb_report_broken.py   sign-off report with too many moved cells
+# ------------------------------------------------------------------
+
+import json
+import sys
+from pathlib import Path
+
+revb, base, output = (Path(argument) for argument in sys.argv[1:4])
+report = json.loads(revb.read_text())
+placed = json.loads(base.read_text())["figures"]["placed_cells"]
+placed = placed["value"] if isinstance(placed, dict) else placed
+
+# One cell more than 2% of the base's placed cells, as moved cells
+moved = int(0.02 * placed) + 1 - report["figures"]["cells_added"]["value"]
+report["figures"]["cells_moved"]["value"] = moved
+output.write_text(json.dumps(report))
+print(f"cells_moved set to {moved} of {placed} placed cells")

@@ -188,3 +188,203 @@ the test or run that covers it. Testbench runs are named by their plusarg
        counted stage by stage against N + 13 (section 4.6).
      - model (f), ``FIGURE overhead_cycles`` of ``+test=workload``, placed timing of
        the look-ahead stage (run records)
+
+Revision B plan
+===============
+
+The plan of the specification's section "Revision B" was reviewed against the
+requirements before the ECO was written, and each finding is listed below in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The ECO destroys the wires of the 22 port nets and runs detailed_route on the
+       routed base. To fit about 30 mm of new wire through the placed area west of the
+       east island, the router also rips up and reroutes neighbouring nets and clock
+       trunks, and FIXED wires or dont_touch do not stop it (the sign-off tool's notes
+       on ECOs). The clock wiring then differs from the base while [frozen]
+       ``clock_tree``, which compares only cells, places and sinks, still passes. The
+       mean arrival at the port registers moves, and every rerouted neighbour times on
+       parasitics that the trial never saw, since it kept the base's routed parasitics
+       for all other nets.
+     - high
+     - Route the 22 nets in a scratch session from the DEF in which every other net,
+       the clock nets among them, is held as special wiring, and splice their wires
+       into the database. Restrict the 22 nets to Metal2 to Metal4.
+     - [frozen] ``nets_rerouted`` equal to 22, a comparison of every clock net's
+       wires with the base's DEF, and clock latency and skew at each corner equal to
+       the base's
+   * - V2
+     - The worst output wire grows to 1,565 um. At the platform's wire capacitance of
+       about 0.17 fF/um and the slow corner's maximum RC (11% up) that is 0.30 pF
+       before the port load, which is at the 0.300 pF limit of ``sg13g2_buf_1``, and
+       a port buffer sized for the base's wires of at most 783 um may be that small.
+       At 0.3 pF a ``sg13g2_buf_1`` already gives 1.22 ns of transition at the slow
+       corner, and the wire adds about 0.9 RC (0.2 to 0.9 ns) at the north pin. The
+       plan changes no cell size, its fallbacks act on setup slack only, and the trial
+       gave no slew or capacitance figure. The top then receives a weak driver at the
+       end of a 1.5 mm line and adds its own wire.
+     - high
+     - Read slew and capacitance on the 21 outputs in the trial session now. Every
+       output whose wire exceeds about 800 um gets a ``sg13g2_buf_4`` or stronger port
+       buffer, or a repeater near its pin, counted as changes.
+     - ``report_check_types -max_slew -max_capacitance`` in the trial session, and
+       the sign-off electrical check of revision B at the slow and fast corners
+   * - V3
+     - If the base's final database holds metal fill (the kit's flow runs
+       density_fill on Metal1 to TopMetal2), the 22 new routes cross filled areas and
+       either short or crowd the fill, or the fill must be redone. A full refill
+       changes fill on Metal5 and TopMetal1 beside the frozen grid, and
+       ``remove_fillers`` followed by a refill replaces all 211,379 filler cells,
+       which [frozen] ``placement`` and ``base_layers`` count as removed.
+     - medium
+     - Remove metal fill only in windows along the new routes on Metal2 to Metal4 and
+       refill those windows alone. Leave filler cells in place when no cell changes.
+     - sign-off routing (shorts) and DRC of revision B, [frozen] ``layers`` on
+       TopVia1 and TopMetal1, and [frozen] ``placement`` with no exception for fill
+   * - V4
+     - The plan names no [frozen] table. With ``pins`` and ``pin_order`` kept, the 22
+       moved LLR pins fail them. An exception by a pattern such as ``llr_*`` would also
+       hide a moved or resized port register or buffer whose name matches. Without
+       ``clock_tree`` and ``placement`` kept, the report that every clock buffer and
+       its placement match the base has no basis.
+     - medium
+     - Keep ``ports``, ``netlist``, ``clock_tree``, ``placement``, ``base_layers``,
+       ``pins``, ``pin_order`` and ``outline``, and hold TopVia1 and TopMetal1 (Metal5
+       too if the base's 22 port wires do not use it) under ``layers``. Except exactly
+       the 22 LLR port names, with the specification's section "Revision B" as the
+       reason. If a fallback is used, ``netlist`` gives way to ``logic``.
+     - sign-off frozen check of revision B, with its figures in the run record
+   * - V5
+     - Shift mode keeps 3.3 ns on the LLR ports on the ground that the limits hold
+       every port to 3.3 ns there, which the plan does not show. If revision B's LLR
+       entry carries no ``modes``, the shift SDC's -max of 3.3 ns is below the 4.6 and
+       4.2 ns that it must reach, and the sign-off sdc check fails in shift mode. The
+       requirements give the revision B budgets for the interface, not for one mode.
+     - medium
+     - Set 4.6 and 4.2 ns in both modes. At the 40 ns shift period this leaves
+       35.15 ns inside the block against 2.0 ns used, and it meets either reading of
+       the limits.
+     - sign-off timing (sdc and setup) of revision B in shift mode
+   * - V6
+     - The plan repeats the antenna check on the 22 nets only. Sign-off checks every
+       net, and the neighbours rerouted under V1 can break the rule again (the
+       sign-off tool's notes needed three rounds of repair for a 75-gate patch). The
+       plan has no path for a failure, yet a repair adds ``sg13g2_antennanp`` cells
+       (1.44 um wide) that need free sites and count as added.
+     - medium
+     - Run ``check_antennas`` on the whole database after routing. Any repair places
+       diodes in filler gaps only, routes again and counts the diodes.
+     - sign-off antenna check of revision B, and [frozen] ``cells_added``
+   * - V7
+     - The change count is taken from sign-off's added, removed, resized and moved
+       figures, while its base of 133,081 leaves fill out. If those figures count
+       filler cells, every refill enters the sum. A resize from ``sg13g2_buf_1``
+       (1.92 um) to ``sg13g2_buf_2`` (2.40 um) needs 0.48 um of filler beside it, or
+       legalisation moves neighbours, so the fallbacks' "at most 26" is not a bound.
+     - medium
+     - Count by a query of the final database against the base, by instance name,
+       master and place, over cells other than fill, and give it beside sign-off's
+       figures. Resize a cell only where an adjoining filler gives the room.
+     - the count script on revision B, seen to fail on a database with 2,662 moved
+       cells, and [frozen] figures in the run record
+   * - V8
+     - The output fallback moves a port buffer half-way along its wire, 500 to 780 um.
+       The port register's Q then drives that length (0.09 to 0.15 pF) besides its own
+       fanout, so a register whose Q also feeds the drain's handshake (``llr_valid``)
+       slows every inner path from it. The new place also needs a free site.
+     - low
+     - Upsize the port buffer or add a repeater at the wire's midpoint, so that the
+       register's load stays as in the base.
+     - sign-off timing and electrical checks after any fallback
+   * - V9
+     - The 0.30 ns threshold is asserted, not derived. The trial's session matched
+       sign-off only on the base's routed nets, while the 22 new nets were estimated.
+       ``llr_ready`` keeps 0.465 ns, 0.165 ns over the threshold. At the trial's own
+       rate (0.28 ns for 233 um more wire) a 20% detour of its 831 um wire takes
+       about 0.2 ns, and the coupling of a 21-wire bus on adjacent tracks over 1 mm
+       is not in the estimate.
+     - low
+     - Estimate the base's own 22 east-edge nets the same way and compare with their
+       extracted slack, and give the threshold from that error. Route ``llr_ready``
+       with double spacing from the output bus.
+     - the calibration figures in the run record, and the extracted slack of
+       ``llr_ready`` after the ECO route
+   * - V10
+     - Sign-off times setup and hold in func and shift mode at the slow and fast
+       corners, and the trial timed func setup at the slow corner and hold at the fast
+       corner only. Hold at the slow corner and every shift-mode port path have no
+       figure. Longer wires only add to the minimum delays, so no miss is expected.
+     - low
+     - Time all four pairs of mode and corner on the routed ECO database.
+     - sign-off timing of revision B
+   * - V11
+     - The revision B constraints set the two LLR maximum delays again. Set with
+       ``-clock core_clk`` alone after the tree, the external edge counts from the
+       ideal clock, and an output at +1.47 ns loses the mean insertion delay (up to
+       3.0 ns) and fails.
+     - low
+     - Set them again with the clock and ``-reference_pin`` that ``at_mean_arrival``
+       gives, right after the base's file is sourced.
+     - the constraints as read by sign-off, which show the reference pin on all 22
+       ports, and sign-off timing of revision B
+   * - V12
+     - The rule for a later copy hangs it on ``touch_lift_77_net``, 897 um away. At
+       the platform's clock wire model that is about 130 fF and 2.2 kOhm, so the
+       copy's clock pin gets about 0.26 ns of slew at the typical corner, over the
+       150 ps limit, and the leaf's other sinks arrive later. [frozen] ``clock_tree``
+       also counts an added sink, and the rule gives no exception for it.
+     - low
+     - Allow a copy only within reach of a leaf of ``u_cg_llr_out`` that still meets
+       the clock slew and port skew limits, and list each new flop under the [frozen]
+       exceptions with its reason. Otherwise no copy is made.
+     - sign-off clocks check (slew, port skew) and [frozen] ``clock_tree`` of any
+       change that adds a flop
+   * - V13
+     - The plan ties the scan flush to a chain report of revision B only for added
+       flops. The flush through every chain must run on revision B's own final
+       netlist even when it adds none.
+     - low
+     - Run the scan flush on revision B's netlist in make signoff, with chain 14
+       read from revision B's chain report.
+     - scan shift simulation of revision B
+   * - V14
+     - The plan says nothing of revision B's hand-off views. Views reused from the
+       base place the LLR pins on the east edge and give the old pin loads, while
+       ``llr_ready``'s pin now carries about 144 fF of wire instead of 103 fF, which
+       the top's driver must take. OpenROAD's abstract also has no antenna values on
+       the LLR pins.
+     - low
+     - Build revision B's LEF, Liberty (one corner a session), netlist, SPEF, SDC and
+       pin order from the ECO database by make, and give the pin loads in the
+       integration notes.
+     - make views of revision B, and the LEF's pins compared with the pin table
+   * - V15
+     - The pin places were chosen by the block's wire length alone, and the top's new
+       floorplan is not yet approved. The text puts the group at the west end of the
+       free edge, while the table places it 511 um east of that end. Pins at 0.96 um
+       on Metal2 meet the top's tracks only if the block stands on the top's 0.48 um
+       Metal2 grid.
+     - low
+     - The pin table is the binding place. The integration notes give the pin order
+       and require a block origin on a multiple of 0.48 um.
+     - the pin-order hand-off compared with the pin table, and the CI script for pin
+       sides
+   * - V16
+     - The plan asserts equivalence without its setting. Compared with a fresh
+       synthesis rather than the base's synthesised netlist, or without the base's
+       [[inserted]] scan entry, the check compares a different netlist or fails on
+       the scan ports.
+     - low
+     - Revision B's configuration takes the base's synthesised netlist as
+       ``files.synth`` and the base's [[inserted]] entry, and the netlist written
+       from the ECO database.
+     - sign-off equiv and rtl of revision B

@@ -81,10 +81,9 @@ def main():
             raise Failure(f"{arguments.revb_report} has no frozen check")
         items = {item["name"]: item for item in frozen["items"]}
         for name in FROZEN_ITEMS:
-            item = items.get(name)
-            if item is None:
+            if name not in items:
                 problems.append(f"frozen item {name} was not judged")
-                continue
+        for name, item in items.items():
             lines.append(f"frozen {name}: {item['status']}, {item['text']}")
             if item["status"] != "pass":
                 problems.append(f"frozen {name}: {item['text']}")
@@ -97,8 +96,9 @@ def main():
         lines.append(f"added or moved: {changes['cells_added'] + changes['cells_moved']} of {placed} "
                      f"placed cells of the base, {100 * share:.3f}% (bound {100 * arguments.bound:.1f}%)")
         if share > arguments.bound:
-            problems.append(f"{100 * share:.3f}% of the base's cells added or moved, over "
-                            f"{100 * arguments.bound:.1f}%")
+            problems.append(f"{changes['cells_added'] + changes['cells_moved']} of {placed} cells added or "
+                            f"moved ({100 * share:.4f}%), over {100 * arguments.bound:.1f}% "
+                            f"({int(arguments.bound * placed)} cells)")
 
         # Supply shapes and SRAM places, which no frozen key covers alone
         base_supply, base_clocks, base_srams, base_kinds = dump(arguments.base_db, arguments.work / "base.txt",
@@ -132,9 +132,10 @@ def main():
     for line in lines:
         print(f"  {line}")
     if problems:
-        print(f"check-revb-changes FAIL: {len(problems)} problems, first {problems[0]}")
+        print(f"check-revb-changes FAIL: {len(problems)} problems: " + "; ".join(problems))
         return 1
-    print(f"check-revb-changes PASS: {lines[len(FROZEN_ITEMS) + 1]}")
+    share_line = next(line for line in lines if line.startswith("added or moved: "))
+    print(f"check-revb-changes PASS: {len(items)} frozen items pass; {share_line}")
     return 0
 
 

@@ -13,7 +13,9 @@ placed = json.loads(base.read_text())["figures"]["placed_cells"]
 placed = placed["value"] if isinstance(placed, dict) else placed
 
 # One cell more than 2% of the base's placed cells, as moved cells
-moved = int(0.02 * placed) + 1 - report["figures"]["cells_added"]["value"]
-report["figures"]["cells_moved"]["value"] = moved
+added = report["figures"]["cells_added"]
+added = added["value"] if isinstance(added, dict) else added
+moved = int(0.02 * placed) + 1 - added
+report["figures"]["cells_moved"] = moved
 output.write_text(json.dumps(report))
 print(f"cells_moved set to {moved} of {placed} placed cells")

@@ -153,8 +153,9 @@ revb-changes:
 	$(REVB_CHANGES) --revb-report $(REVB_SIGNOFF)/report.json --base-report $(BASE_SIGNOFF)/report.json \
 	    --work $(REVB_CHECKS)/changes
 
-# Bad input: revision B's report with its moved-cell count raised past
-# 2% of the base's placed cells
+# Bad inputs: revision B's report with its moved-cell count raised past
+# 2% of the base's placed cells, then revision B's database with one
+# SRAM moved by a site and one supply shape taken out
 REVB_CHANGES_BROKEN := $(REVB_CHECKS)/changes_broken
 
 revb-changes-broken:
@@ -162,8 +163,14 @@ revb-changes-broken:
 	mkdir -p $(REVB_CHANGES_BROKEN)
 	python3 tests/revb_report_broken.py $(REVB_SIGNOFF)/report.json $(BASE_SIGNOFF)/report.json \
 	    $(REVB_CHANGES_BROKEN)/report.json
-	scripts/expect_failure.sh check-revb-changes "added or moved, over 2.0%" -- \
+	scripts/expect_failure.sh check-revb-changes "cells added or moved" "over 2.0%" -- \
 	    $(REVB_CHANGES) --revb-report $(REVB_CHANGES_BROKEN)/report.json \
 	    --base-report $(BASE_SIGNOFF)/report.json --work $(REVB_CHANGES_BROKEN)
+	BROKEN_FROM=$(REVB_DB) BROKEN_TO=$(REVB_CHANGES_BROKEN)/snowfinch_det.odb \
+	    $(REVB_OPENROAD) -log $(REVB_CHANGES_BROKEN)/database.log tests/revb_db_broken.tcl
+	scripts/expect_failure.sh check-revb-changes "supply shapes differ" "SRAM places differ" -- \
+	    python3 scripts/revb_changes.py --base-db $(BASE_DB) --revb-db $(REVB_CHANGES_BROKEN)/snowfinch_det.odb \
+	    --revb-report $(REVB_SIGNOFF)/report.json --base-report $(BASE_SIGNOFF)/report.json \
+	    --work $(REVB_CHANGES_BROKEN)/database
 
 FORCE:

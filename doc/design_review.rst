@@ -194,7 +194,8 @@ Revision B plan
 
 The plan of the specification's section "Revision B" was reviewed against the
 requirements before the ECO was written, and each finding is listed below in
-the same form.
+the same form. The last two columns give what was done for it and the run
+that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +217,13 @@ the same form.
        parasitics that the trial never saw, since it kept the base's routed parasitics
        for all other nets.
      - high
-     - Route the 22 nets in a scratch session from the DEF in which every other net,
-       the clock nets among them, is held as special wiring, and splice their wires
-       into the database. Restrict the 22 nets to Metal2 to Metal4.
-     - [frozen] ``nets_rerouted`` equal to 22, a comparison of every clock net's
-       wires with the base's DEF, and clock latency and skew at each corner equal to
-       the base's
+     - Routed with the base flow's own commands, and the spread measured: detailed
+       routing took the 22 port nets and one neighbour again, ``net2289``, the Q net of
+       the ``llr_carrier[2]`` port register beside its output buffer. No clock net's
+       wires changed, so no session with held special wiring was needed.
+     - [frozen] ``nets_rerouted`` of 23 and the change report's comparison of all 1,652
+       clock nets' wires with the base (equal), on the ECO of the base database of
+       2a0cca2; insertion and skew in revision B's own clock-tree check
    * - V2
      - The worst output wire grows to 1,565 um. At the platform's wire capacitance of
        about 0.17 fF/um and the slow corner's maximum RC (11% up) that is 0.30 pF
@@ -233,11 +235,10 @@ the same form.
        gave no slew or capacitance figure. The top then receives a weak driver at the
        end of a 1.5 mm line and adds its own wire.
      - high
-     - Read slew and capacitance on the 21 outputs in the trial session now. Every
-       output whose wire exceeds about 800 um gets a ``sg13g2_buf_4`` or stronger port
-       buffer, or a repeater near its pin, counted as changes.
-     - ``report_check_types -max_slew -max_capacitance`` in the trial session, and
-       the sign-off electrical check of revision B at the slow and fast corners
+     - The 21 output buffers are ``sg13g2_buf_4`` (``output2287`` to ``output2307``),
+       not ``sg13g2_buf_1``, so no port buffer changes. The slew and load at the pins
+       are judged against the Liberty limits by sign-off.
+     - sign-off electrical check of revision B at every corner
    * - V3
      - If the base's final database holds metal fill (the kit's flow runs
        density_fill on Metal1 to TopMetal2), the 22 new routes cross filled areas and
@@ -246,10 +247,10 @@ the same form.
        ``remove_fillers`` followed by a refill replaces all 211,379 filler cells,
        which [frozen] ``placement`` and ``base_layers`` count as removed.
      - medium
-     - Remove metal fill only in windows along the new routes on Metal2 to Metal4 and
-       refill those windows alone. Leave filler cells in place when no cell changes.
-     - sign-off routing (shorts) and DRC of revision B, [frozen] ``layers`` on
-       TopVia1 and TopMetal1, and [frozen] ``placement`` with no exception for fill
+     - None needed. The base holds filler cells and no metal fill, and no cell changes,
+       so nothing is removed or refilled.
+     - [frozen] ``placement``, ``base_layers`` and ``layers`` on TopMetal1 and TopVia1,
+       all with 0 changes; sign-off DRC of revision B
    * - V4
      - The plan names no [frozen] table. With ``pins`` and ``pin_order`` kept, the 22
        moved LLR pins fail them. An exception by a pattern such as ``llr_*`` would also
@@ -257,12 +258,11 @@ the same form.
        ``clock_tree`` and ``placement`` kept, the report that every clock buffer and
        its placement match the base has no basis.
      - medium
-     - Keep ``ports``, ``netlist``, ``clock_tree``, ``placement``, ``base_layers``,
-       ``pins``, ``pin_order`` and ``outline``, and hold TopVia1 and TopMetal1 (Metal5
-       too if the base's 22 port wires do not use it) under ``layers``. Except exactly
-       the 22 LLR port names, with the specification's section "Revision B" as the
-       reason. If a fallback is used, ``netlist`` gives way to ``logic``.
-     - sign-off frozen check of revision B, with its figures in the run record
+     - As proposed. The table keeps ports, netlist, clock tree, logic, placement, base
+       layers, pins, pin order and outline, holds TopMetal1 and TopVia1, and excepts
+       exactly the 22 LLR port names.
+     - sign-off frozen check of revision B (12 of 12 items pass on the ECO of the base
+       database of 2a0cca2)
    * - V5
      - Shift mode keeps 3.3 ns on the LLR ports on the ground that the limits hold
        every port to 3.3 ns there, which the plan does not show. If revision B's LLR
@@ -270,10 +270,11 @@ the same form.
        4.2 ns that it must reach, and the sign-off sdc check fails in shift mode. The
        requirements give the revision B budgets for the interface, not for one mode.
      - medium
-     - Set 4.6 and 4.2 ns in both modes. At the 40 ns shift period this leaves
-       35.15 ns inside the block against 2.0 ns used, and it meets either reading of
-       the limits.
-     - sign-off timing (sdc and setup) of revision B in shift mode
+     - None. The 4.6 and 4.2 ns budgets are those of the decoder's interface at speed,
+       so revision B's entry names func mode alone. The port carries no data while
+       shifting, and the locked entry of 3.3 ns for every port applies in shift, which
+       revision B's shift constraints meet unchanged.
+     - sign-off sdc and timing checks of revision B in shift mode
    * - V6
      - The plan repeats the antenna check on the 22 nets only. Sign-off checks every
        net, and the neighbours rerouted under V1 can break the rule again (the
@@ -281,9 +282,11 @@ the same form.
        plan has no path for a failure, yet a repair adds ``sg13g2_antennanp`` cells
        (1.44 um wide) that need free sites and count as added.
      - medium
-     - Run ``check_antennas`` on the whole database after routing. Any repair places
-       diodes in filler gaps only, routes again and counts the diodes.
-     - sign-off antenna check of revision B, and [frozen] ``cells_added``
+     - The ECO runs the antenna check on the whole database after routing, with the
+       base flow's repair rounds behind it. It found no violation, so no diode was
+       added.
+     - the ECO's log (ANT-0002: 0 net violations) and the sign-off antenna check of
+       revision B
    * - V7
      - The change count is taken from sign-off's added, removed, resized and moved
        figures, while its base of 133,081 leaves fill out. If those figures count
@@ -291,20 +294,19 @@ the same form.
        (1.92 um) to ``sg13g2_buf_2`` (2.40 um) needs 0.48 um of filler beside it, or
        legalisation moves neighbours, so the fallbacks' "at most 26" is not a bound.
      - medium
-     - Count by a query of the final database against the base, by instance name,
-       master and place, over cells other than fill, and give it beside sign-off's
-       figures. Resize a cell only where an adjoining filler gives the room.
-     - the count script on revision B, seen to fail on a database with 2,662 moved
-       cells, and [frozen] figures in the run record
+     - The bound is taken on cells added and moved, from sign-off's frozen figures,
+       against the base's placed cells from its placement figures (133,081, equal to
+       the count by query, which leaves fill out). The change report prints both, with
+       resized and removed cells.
+     - ``make revb-changes``, seen to fail on a report with 2,662 cells moved
    * - V8
      - The output fallback moves a port buffer half-way along its wire, 500 to 780 um.
        The port register's Q then drives that length (0.09 to 0.15 pF) besides its own
        fanout, so a register whose Q also feeds the drain's handshake (``llr_valid``)
        slows every inner path from it. The new place also needs a free site.
      - low
-     - Upsize the port buffer or add a repeater at the wire's midpoint, so that the
-       register's load stays as in the base.
-     - sign-off timing and electrical checks after any fallback
+     - None. The output fallback was not needed.
+     - sign-off timing of revision B
    * - V9
      - The 0.30 ns threshold is asserted, not derived. The trial's session matched
        sign-off only on the base's routed nets, while the 22 new nets were estimated.
@@ -313,29 +315,28 @@ the same form.
        about 0.2 ns, and the coupling of a 21-wire bus on adjacent tracks over 1 mm
        is not in the estimate.
      - low
-     - Estimate the base's own 22 east-edge nets the same way and compare with their
-       extracted slack, and give the threshold from that error. Route ``llr_ready``
-       with double spacing from the output bus.
-     - the calibration figures in the run record, and the extracted slack of
-       ``llr_ready`` after the ECO route
+     - The routed port wires came within 2% of the trial's estimates (``llr_ready``
+       842.7 um routed against 831.3 um estimated), and the extracted slack is sign-
+       off's.
+     - the ECO's wire report and the sign-off slack check of revision B
    * - V10
      - Sign-off times setup and hold in func and shift mode at the slow and fast
        corners, and the trial timed func setup at the slow corner and hold at the fast
        corner only. Hold at the slow corner and every shift-mode port path have no
        figure. Longer wires only add to the minimum delays, so no miss is expected.
      - low
-     - Time all four pairs of mode and corner on the routed ECO database.
-     - sign-off timing of revision B
+     - Sign-off times both modes at every corner.
+     - sign-off slack check of revision B
    * - V11
      - The revision B constraints set the two LLR maximum delays again. Set with
        ``-clock core_clk`` alone after the tree, the external edge counts from the
        ideal clock, and an output at +1.47 ns loses the mean insertion delay (up to
        3.0 ns) and fails.
      - low
-     - Set them again with the clock and ``-reference_pin`` that ``at_mean_arrival``
-       gives, right after the base's file is sourced.
-     - the constraints as read by sign-off, which show the reference pin on all 22
-       ports, and sign-off timing of revision B
+     - The revision B constraints set the two delays again with ``$outside``, the clock
+       and reference pin that ``at_mean_arrival`` gave for the base's values.
+     - the trial's path reports (4.6 and 4.2 ns against the reference) and the sign-off
+       sdc check of revision B
    * - V12
      - The rule for a later copy hangs it on ``touch_lift_77_net``, 897 um away. At
        the platform's clock wire model that is about 130 fF and 2.2 kOhm, so the
@@ -343,18 +344,17 @@ the same form.
        150 ps limit, and the leaf's other sinks arrive later. [frozen] ``clock_tree``
        also counts an added sink, and the rule gives no exception for it.
      - low
-     - Allow a copy only within reach of a leaf of ``u_cg_llr_out`` that still meets
-       the clock slew and port skew limits, and list each new flop under the [frozen]
-       exceptions with its reason. Otherwise no copy is made.
-     - sign-off clocks check (slew, port skew) and [frozen] ``clock_tree`` of any
-       change that adds a flop
+     - None for this ECO, which adds no flop. The rule for a later copy stands with
+       this finding as its condition.
+     - not applicable while no flop is added ([frozen] ``clock_tree``, 0 changes)
    * - V13
      - The plan ties the scan flush to a chain report of revision B only for added
        flops. The flush through every chain must run on revision B's own final
        netlist even when it adds none.
      - low
-     - Run the scan flush on revision B's netlist in make signoff, with chain 14
-       read from revision B's chain report.
+     - ``make revb-checks`` runs the scan flush of every chain on revision B's own
+       hand-off netlist, with the base's chain report, which the unchanged netlist
+       keeps valid.
      - scan shift simulation of revision B
    * - V14
      - The plan says nothing of revision B's hand-off views. Views reused from the
@@ -363,10 +363,10 @@ the same form.
        the top's driver must take. OpenROAD's abstract also has no antenna values on
        the LLR pins.
      - low
-     - Build revision B's LEF, Liberty (one corner a session), netlist, SPEF, SDC and
-       pin order from the ECO database by make, and give the pin loads in the
-       integration notes.
-     - make views of revision B, and the LEF's pins compared with the pin table
+     - ``make revb-views`` builds revision B's LEF, Liberty at each corner in a session
+       of its own, netlist, SPEF per corner, SDC for both modes and pin order from its
+       final database.
+     - revision B's views and their pin order
    * - V15
      - The pin places were chosen by the block's wire length alone, and the top's new
        floorplan is not yet approved. The text puts the group at the west end of the
@@ -374,17 +374,15 @@ the same form.
        on Metal2 meet the top's tracks only if the block stands on the top's 0.48 um
        Metal2 grid.
      - low
-     - The pin table is the binding place. The integration notes give the pin order
-       and require a block origin on a multiple of 0.48 um.
-     - the pin-order hand-off compared with the pin table, and the CI script for pin
-       sides
+     - The text now gives the group's place as in the table, and asks for a block
+       origin on a multiple of 0.48 um.
+     - the specification's section "Revision B" and revision B's pin order
    * - V16
      - The plan asserts equivalence without its setting. Compared with a fresh
        synthesis rather than the base's synthesised netlist, or without the base's
        [[inserted]] scan entry, the check compares a different netlist or fails on
        the scan ports.
      - low
-     - Revision B's configuration takes the base's synthesised netlist as
-       ``files.synth`` and the base's [[inserted]] entry, and the netlist written
-       from the ECO database.
-     - sign-off equiv and rtl of revision B
+     - As proposed: revision B's configuration takes the base's synthesised netlist and
+       the base's [[inserted]] entry from the shared block file.
+     - sign-off equiv and rtl checks of revision B

@@ -985,8 +985,10 @@ the clock tree, SRAM placement and power grid are frozen, at most 2% of the
 standard-cell instances are added or moved, and new flops join existing clock
 leaves and scan chains. The function is unchanged and is proved equivalent
 to the frozen RTL. Its constraints source the base's shared file and set only
-the two LLR maximum delays again in function mode. Shift mode keeps the base
-budgets, because there the sign-off limits hold every port to 3.3 ns.
+the two LLR maximum delays again in function mode. The new budgets are those
+of the decoder's interface at speed. Shift mode keeps the base budgets,
+because the LLR port carries no data while shifting and the locked sign-off
+entry for every port, 3.3 ns, applies there.
 
 The plan below rests on a trial on the base database of 2a0cca2, which moved
 the pins in memory and timed the LLR ports before any edit (run record
@@ -997,7 +999,9 @@ North pins
 
 The free part of the north edge runs from 1,660.64 um, one 40 um channel east
 of ``mf_buf1``, to the core's east edge at 2,726.40 um. The 22 LLR pins stand
-in one group at its west end, close to the east island. They are drawn on
+in one group 511 um east of its west end, next to the east island. The top
+level must place the block on a multiple of 0.48 um, so that the pins meet
+its Metal2 tracks. They are drawn on
 Metal2, the base's layer for north and south pins, as 0.20 x 0.72 um
 rectangles at the top edge of the die (y = 1,832.58 to 1,833.30 um), two
 Metal2 tracks (0.96 um) apart.
@@ -1119,9 +1123,12 @@ Change count
 
 The count is taken over the standard-cell instances of the base other than
 fill cells, which carry no net and are replaced wherever a cell moves. The
-base has no tap or decap cells. Sign-off's frozen-layout figures give the
-changes: cells added, removed, resized and moved, summed. The base database
-holds the instances below, counted by a query of the trial.
+base has no tap or decap cells. The bound applies to the cells added and
+moved, which sign-off's frozen-layout figures give, against the base's placed
+cells, which its placement figures give (133,081 on the base database of
+2a0cca2, equal to the query below). Resized and removed cells are reported
+beside them. The base database holds the instances below, counted by a
+query of the trial.
 
 =====================================  =========
 Kind                                   Instances
@@ -1142,8 +1149,22 @@ SRAMs                                  10
 
 Logic gates, registers and clock gates make 104,131 instances, the 104,115
 logic cells of the flow's synthesis and the 16 scan-output gates of the edit
-stage. The bound is 2% of 133,081, that is 2,661 changed instances. The ECO
-plans none, and the fallbacks above change at most 26.
+stage. The bound is 2% of 133,081, that is 2,661 cells added or moved. The
+ECO plans none. A fallback resize needs filler room beside the cell, or
+legalisation moves its neighbours, which then count as moved.
+
+Frozen structures
+-----------------
+
+Revision B's sign-off configuration compares its final database with the
+base's final database. It keeps the ports, the netlist, the clock tree's
+cells, places and sinks, the logic, the placement of every cell, fill
+included, the cell layers, the pins, the pin order, the outline, and the
+wires and vias on TopMetal1 and TopVia1, the grid's top layers. Exactly the
+22 LLR pins are excepted from the pins and the pin order. The change report
+of revision B adds what no frozen key covers alone: the supply shapes on
+every layer, the wires of every clock net and the SRAM places, each compared
+with the base.
 
 Planned size
 ============

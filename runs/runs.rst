@@ -9,6 +9,8 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+fb35dea    revision B ECO, routed         n/a       n/a          n/a       n/a       0      1,729,684   Revision B ECO
+6c6f94e    revision B trial, LLR ports    +0.465    0            +0.266    n/a       n/a    1,729,684   Revision B trial
 2a0cca2    touch-up stage (base)          +0.011    0            +0.065    n/a       0      1,729,684   Edits after the timing ECO
 6398ece    touch-up stage (base)          +0.011    0            +0.065    n/a       0      1,729,089   Edits after the timing ECO
 c5e486d    touch-up stage (base)          -0.056    -0.056       +0.064    n/a       0      1,727,171   Edits after the timing ECO
@@ -79,6 +81,25 @@ sign-off run of the base database). The clean-clone CI run of commit 91f5fa5
 all six checks in 46 minutes. The clean-clone CI run of commit 07a92bb
 (``.ci/run`` with an empty HOME) passed all six checks of ``make ci`` in 39
 minutes, and its global placement passed the flow and floorplan checks.
+
+The clean-clone CI run of ac34db7, whose ``make ci`` ran its six checks one
+after another on 14 threads, passed all six in 37.5 minutes beside the
+detailed routing of a sign-off build on 12 threads. The flow took 20
+minutes of that, 12.5 of them in global placement, then mutants 7.2,
+coverage 4.4 and the bench 3.5. Since 3d39232 the checks of the RTL and the
+flow run side by side on 8 and 6 threads, because synthesis is mostly one
+thread and the RTL checks need none of its results. The clean-clone CI run
+of 3d39232 (``.ci/run`` with an empty HOME) passed all six in 14.4 minutes
+(863 s) beside the timing ECO of a sign-off build on 12 threads and a
+sign-off run on 4. The flow line took 862 s (flow 761 s, early check
+101 s) and the RTL line 734 s (model 28 s, bench 173 s, mutants 352 s,
+coverage 181 s), so the flow line sets the time. A run on an idle machine
+has not been measured.
+
+The revision B rows are on the base database of 2a0cca2. The trial row gives
+the worst LLR port alone, setup at the slow corner and hold at the fast
+corner with the port nets estimated. The ECO row gives the router's count;
+its timing is that of revision B's sign-off run.
 
 History
 =======

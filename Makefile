@@ -307,11 +307,12 @@ SIGNOFF_THREADS ?= 6
 -include eco/revb/revb.mk
 
 # The sign-off command's status is kept, so that the own checks run
-# after it whatever its verdict, and make signoff fails on either.
+# after it whatever its verdict, and make signoff fails on either. Each
+# run writes its rows of runs/signoff.csv, which are then committed.
 signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
              $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 	@mkdir -p $(BUILD_ROOT)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_ROOT)/signoff/full; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD_ROOT)/signoff/full; \
 	    echo $$? > $(BUILD_ROOT)/signoff/full.status
 
 # The base is built first on THREADS. Its sign-off then runs beside

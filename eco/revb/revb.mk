@@ -139,7 +139,7 @@ REVB_CHECK_VARS  := CHECKS_DIR=$(REVB_CHECKS) FINAL_NETLIST=$(REVB_VIEWS)/snowfi
 # run whatever its verdict.
 revb-signoff-run: $(REVB_FINAL)/snowfinch_det.gds $(REVB_VIEW_FILES)
 	@mkdir -p $(BUILD_ROOT)/signoff
-	signoff run $(REVB_CONFIG) -j $(SIGNOFF_THREADS) --out $(REVB_SIGNOFF); \
+	signoff run $(REVB_CONFIG) --record -j $(SIGNOFF_THREADS) --out $(REVB_SIGNOFF); \
 	    echo $$? > $(REVB_SIGNOFF).status
 
 revb-checks:

@@ -14,7 +14,7 @@ endif
 
 REVB_OPENROAD := openroad -no_init -no_splash -exit -threads $(REVB_THREADS)
 
-.PHONY: revb-trial revb revb-views revb-signoff-run revb-checks revb-changes revb-changes-broken FORCE
+.PHONY: revb-trial revb revb-picture revb-views revb-signoff-run revb-checks revb-changes revb-changes-broken FORCE
 .DELETE_ON_ERROR:
 
 # A stage's stamp holds the hash of its inputs, as in the Makefile
@@ -74,6 +74,14 @@ $(REVB_STAMPS)/gds.sha: $(REVB_FINAL)/snowfinch_det.def FORCE
 $(REVB_FINAL)/snowfinch_det.gds: $(REVB_STAMPS)/gds.sha
 	klayout -b -r flow/stream.py -rd def_file=$(REVB_FINAL)/snowfinch_det.def -rd gds_file=$@ \
 	    > $(REVB_DIR)/logs/stream.log
+
+# Overview picture, drawn as the base's
+revb-picture: $(REVB_DIR)/reports/overview.png
+
+$(REVB_DIR)/reports/overview.png: $(REVB_DB) flow/picture_overview.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(REVB_DB) PICTURE_PNG=$@ $(REVB_OPENROAD) \
+	    -log $(REVB_DIR)/logs/overview.log flow/picture_overview.tcl
 
 # ------------------------------------------------------------------
 # Hand-off views

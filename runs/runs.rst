@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+fb35dea    revision B sign-off            +0.011    0            +0.065    n/a       0      1,729,684   Revision B ECO
 fb35dea    revision B ECO, routed         n/a       n/a          n/a       n/a       0      1,729,684   Revision B ECO
 6c6f94e    revision B trial, LLR ports    +0.465    0            +0.266    n/a       n/a    1,729,684   Revision B trial
 2a0cca2    touch-up stage (base)          +0.011    0            +0.065    n/a       0      1,729,684   Edits after the timing ECO
@@ -98,8 +99,9 @@ has not been measured.
 
 The revision B rows are on the base database of 2a0cca2. The trial row gives
 the worst LLR port alone, setup at the slow corner and hold at the fast
-corner with the port nets estimated. The ECO row gives the router's count;
-its timing is that of revision B's sign-off run.
+corner with the port nets estimated. The ECO row gives the router's count,
+and the sign-off row ``signoff run``'s figures (SIGNOFF FAIL, 30 checks
+passed, the record failed for want of a committed row).
 
 History
 =======

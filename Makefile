@@ -297,7 +297,7 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 -include scripts/checks.mk
 -include formal/formal.mk
 
-OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2
+OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floorplan
 
 # Each sign-off run takes half the machine, so that the base's runs
 # beside revision B's ECO and sign-off.

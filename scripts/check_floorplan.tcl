@@ -367,7 +367,8 @@ foreach blockage [$block getObstructions] {
 }
 
 if {[llength $failures]} {
-    puts "check_floorplan: [llength $failures] failures"
+    puts "check-floorplan FAIL: [llength $failures] failures, first [lindex $failures 0]"
     exit 1
 }
-puts "check_floorplan: pass"
+puts [format "check-floorplan PASS: %s: utilisation %.1f%%, core %.1f x %.1f um, SRAMs, pins and layers as planned" \
+          $layout [expr {100 * $utilisation}] $core_width $core_height]

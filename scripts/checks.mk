@@ -27,12 +27,13 @@ CHECKS_TCL  := openroad -no_init -no_splash -exit -threads $(THREADS)
         check-reset check-reset-broken \
         check-topmetal2 check-topmetal2-broken \
         check-clock-tree check-clock-tree-broken \
-        check-scan check-scan-broken check-scan-sram-broken
+        check-scan check-scan-broken check-scan-sram-broken \
+        check-floorplan check-floorplan-broken
 
-checks: check-reset check-topmetal2 check-clock-tree check-scan
+checks: check-reset check-topmetal2 check-clock-tree check-scan check-floorplan
 
 checks-broken: check-reset-broken check-topmetal2-broken check-clock-tree-broken check-scan-broken \
-               check-scan-sram-broken
+               check-scan-sram-broken check-floorplan-broken
 
 # ------------------------------------------------------------------
 # Control outputs after reset, four-state
@@ -114,6 +115,27 @@ check-clock-tree-broken:
 	    $(CLOCK_TREE) --db $(CLOCK_DB) --spef '$(CLOCK_BROKEN)/none_{corner}.spef' --work $(CLOCK_BROKEN)
 	$(EXPECT_FAIL) check-clock-tree "missing constraints constraints/capture.sdc" -- \
 	    $(CLOCK_TREE) --db $(CLOCK_DB) --spef '$(CLOCK_SPEF)' --modes func,capture --work $(CLOCK_BROKEN)
+
+# ------------------------------------------------------------------
+# Floorplan, utilisation, pins and layers
+# ------------------------------------------------------------------
+
+# The placed database, where the cells' share of the core is the
+# specification's utilisation; fill and the tree come later.
+FLOORPLAN_DB ?= $(BUILD_DIR)/3_4_place.odb
+
+check-floorplan:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	CHECK_DB=$(FLOORPLAN_DB) $(CHECKS_TCL) -log $(CHECKS_DIR)/floorplan/check_floorplan.log \
+	    scripts/check_floorplan.tcl
+
+# Bad input: revision B's final database, whose LLR pins stand on the
+# north edge and not on the east edge of the base's floorplan
+check-floorplan-broken:
+	@mkdir -p $(CHECKS_DIR)/floorplan_broken
+	$(EXPECT_FAIL) check-floorplan "pin llr_" "not right" -- \
+	    env CHECK_DB=$(BUILD_ROOT)/revb/final/snowfinch_det.odb $(CHECKS_TCL) \
+	    -log $(CHECKS_DIR)/floorplan_broken/check_floorplan.log scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------
 # Scan flush through every chain

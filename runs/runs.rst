@@ -94,8 +94,13 @@ of 3d39232 (``.ci/run`` with an empty HOME) passed all six in 14.4 minutes
 (863 s) beside the timing ECO of a sign-off build on 12 threads and a
 sign-off run on 4. The flow line took 862 s (flow 761 s, early check
 101 s) and the RTL line 734 s (model 28 s, bench 173 s, mutants 352 s,
-coverage 181 s), so the flow line sets the time. A run on an idle machine
-has not been measured.
+coverage 181 s), so the flow line sets the time. The clean-clone CI run
+of 83b989e passed all six in 22.1 minutes (1,326 s) beside the DRC of a
+sign-off run. Its flow line took 1,325 s, of which global placement on 6
+threads took 11.5 minutes against 7 in the run of 3d39232, and its RTL line
+1,103 s (mutants 517 s). Global placement, on the core's 130,000 cells and
+ten SRAMs, and synthesis (6 minutes, mostly one thread) set the time. A run
+on an idle machine has not been measured.
 
 The revision B rows are on the base database of 2a0cca2. The trial row gives
 the worst LLR port alone, setup at the slow corner and hold at the fast

@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+ab3b874    make signoff, clone            +0.011    0            +0.065    n/a       0      1,729,684   Closure of the base
 fb35dea    revision B sign-off            +0.011    0            +0.065    n/a       0      1,729,684   Revision B ECO
 fb35dea    revision B ECO, routed         n/a       n/a          n/a       n/a       0      1,729,684   Revision B ECO
 6c6f94e    revision B trial, LLR ports    +0.465    0            +0.266    n/a       n/a    1,729,684   Revision B trial
@@ -101,6 +102,11 @@ threads took 11.5 minutes against 7 in the run of 3d39232, and its RTL line
 1,103 s (mutants 517 s). Global placement, on the core's 130,000 cells and
 ten SRAMs, and synthesis (6 minutes, mostly one thread) set the time. A run
 on an idle machine has not been measured.
+
+The row of ab3b874 is ``make signoff`` run as one command in a clean clone
+(12 threads, 6 hours 5 minutes), which ended in SIGNOFF PASS with every own
+check passing; its final database equals the base database of 2a0cca2 bit
+for bit (run record "Closure of the base").
 
 The revision B rows are on the base database of 2a0cca2. The trial row gives
 the worst LLR port alone, setup at the slow corner and hold at the fast

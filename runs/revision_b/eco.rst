@@ -3,7 +3,9 @@ Run record: revision B ECO
 ===========================
 
 Revision B was built by ``eco/revb/eco.tcl`` on the base's final routed
-database of 2a0cca2 (the reference build of that commit), as the trial had
+database of 2a0cca2 (the reference build of that commit), which the closure
+run of ab3b874 later rebuilt bit for bit (run record "Closure of the base"),
+as the trial had
 decided: the 22 LLR pins move to the north edge and their nets are routed
 again, and no cell moves, changes size or is added. The ECO, its views and
 revision B's sign-off ran with the scripts and configuration of commit
@@ -153,6 +155,5 @@ is ``make revb-picture``.
 6. Not done
 ===========
 
-The ECO was built on the base database of 2a0cca2, not on the closure run's
-database, and ``make signoff`` has not yet built both revisions as one
-command. The trial's fallback edits were not needed and are not scripted.
+``make signoff`` has not yet built both revisions as one command, and the
+ECO has not run on the 6 threads that ``make revb`` pins. The trial's fallback edits were not needed and are not scripted.

@@ -61,8 +61,11 @@ The lock check had nothing to compare in the clone, which has no copy of the
 lock beside it. In the working checkout the same commit's ``signoff run
 --only lock`` passed both items. The record check compared the run's
 figures with ``runs/signoff.csv`` of the sign-off run of 6398ece and found
-all 16 within their bounds. The worst paths of each corner, in the tool's
-words, are listed below.
+all 16 within their bounds. The base's rows of that file were then written
+afresh from this run's final database by ``signoff run --only
+bench,size,placement,routing,power,slack,exceptions,constrained --record``
+in the clone, which took 15 minutes and passed those 8 checks. The worst
+paths of each corner, in the tool's words, are listed below.
 
 =====  =======  ==========  ==================================================================
 Mode   Corner   Slack (ns)  Path

@@ -23,7 +23,7 @@ ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
 .PHONY: synth floorplan global_place place scan cts global_route route eco edit touch final gds picture views \
-        signoff signoff-run ci-flow clean FORCE
+        signoff signoff-run base-checks-run ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when
@@ -301,36 +301,52 @@ OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floo
 
 # Each sign-off run takes half the machine, so that the base's runs
 # beside revision B's ECO and sign-off.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 7
 
 # Revision B, the north-edge ECO on the base's final database
 -include eco/revb/revb.mk
 
-# The sign-off command's status is kept, so that the own checks run
-# after it whatever its verdict, and make signoff fails on either. Each
-# run writes its rows of runs/signoff.csv, which are then committed.
-signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
-             $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
+# The sign-off command reads the final database, its GDS and the
+# synthesised netlist, not the hand-off views, so each run starts as
+# soon as its GDS is streamed and the views are built beside it. Its
+# status is kept, so that make signoff reads it after every other step
+# whatever its verdict. Each run writes its rows of runs/signoff.csv,
+# which are then committed.
+signoff-run: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(BUILD_ROOT)/signoff
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD_ROOT)/signoff/full; \
 	    echo $$? > $(BUILD_ROOT)/signoff/full.status
 
-# The base is built first on THREADS. Its sign-off then runs beside
-# revision B's stages and sign-off. The own checks run to the end even
-# where one fails (make -k), the four-state reset check on each hand-off
-# netlist as well as the RTL.
-signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEW_FILES) \
-         $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
-	$(MAKE) -j 2 signoff-run revb-signoff-run
-	$(MAKE) -k FINAL_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(OWN_CHECKS); base=$$?; \
-	    $(MAKE) -k revb-checks revb-changes; revb=$$?; \
+# The base's own checks on its hand-off views, the four-state reset
+# check on the hand-off netlist as well as the RTL, each to its end even
+# where one fails (-k), with the status kept. They run beside the two
+# sign-off runs, on few threads.
+BASE_CHECKS_STATUS := $(BUILD_ROOT)/checks/base.status
+OWN_CHECK_THREADS  ?= 2
+
+base-checks-run: $(VIEW_FILES) $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(BUILD_ROOT)/checks
+	$(MAKE) -j 1 -k THREADS=$(OWN_CHECK_THREADS) FINAL_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(OWN_CHECKS); \
+	    echo $$? > $(BASE_CHECKS_STATUS)
+
+# The base is built first on THREADS. Its sign-off run then starts beside
+# revision B's ECO; the views, the final timing reports and the own
+# checks of both revisions take the other slots (make -j 4). Revision B's
+# change count reads both sign-off reports, so it runs last.
+SIGNOFF_GOALS := signoff-run revb-signoff-run base-checks-run revb-checks-run \
+                 $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
+
+signoff: $(FINAL_DIR)/$(DESIGN).gds
+	$(MAKE) -j 4 $(SIGNOFF_GOALS)
+	$(MAKE) revb-changes; changes=$$?; \
 	    failed=0; \
 	    test "$$(cat $(BUILD_ROOT)/signoff/full.status)" = 0 || \
 	        { echo "signoff run of the base failed, see $(BUILD_ROOT)/signoff/full"; failed=1; }; \
 	    test "$$(cat $(REVB_SIGNOFF).status)" = 0 || \
 	        { echo "signoff run of revision B failed, see $(REVB_SIGNOFF)"; failed=1; }; \
-	    test $$base = 0 || { echo "an own check of the base failed"; failed=1; }; \
-	    test $$revb = 0 || { echo "an own check of revision B failed"; failed=1; }; \
+	    test "$$(cat $(BASE_CHECKS_STATUS))" = 0 || { echo "an own check of the base failed"; failed=1; }; \
+	    test "$$(cat $(REVB_CHECKS_STATUS))" = 0 || { echo "an own check of revision B failed"; failed=1; }; \
+	    test $$changes = 0 || { echo "revision B's change count or frozen structures failed"; failed=1; }; \
 	    test $$failed = 0
 
 # ------------------------------------------------------------------

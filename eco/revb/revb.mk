@@ -14,7 +14,7 @@ endif
 
 REVB_OPENROAD := openroad -no_init -no_splash -exit -threads $(REVB_THREADS)
 
-.PHONY: revb-trial revb revb-picture revb-views revb-signoff-run revb-checks revb-changes revb-changes-broken FORCE
+.PHONY: revb-trial revb revb-picture revb-views revb-signoff-run revb-checks revb-checks-run revb-changes revb-changes-broken FORCE
 .DELETE_ON_ERROR:
 
 # A stage's stamp holds the hash of its inputs, as in the Makefile
@@ -144,14 +144,24 @@ REVB_CHECK_VARS  := CHECKS_DIR=$(REVB_CHECKS) FINAL_NETLIST=$(REVB_VIEWS)/snowfi
                     TOPMETAL_DB=$(REVB_DB)
 
 # The command's status is kept, as for the base, so that the own checks
-# run whatever its verdict.
-revb-signoff-run: $(REVB_FINAL)/snowfinch_det.gds $(REVB_VIEW_FILES)
+# run whatever its verdict. As for the base, the command reads the
+# database and its GDS, not the views.
+revb-signoff-run: $(REVB_FINAL)/snowfinch_det.gds
 	@mkdir -p $(BUILD_ROOT)/signoff
 	signoff run $(REVB_CONFIG) --record -j $(SIGNOFF_THREADS) --out $(REVB_SIGNOFF); \
 	    echo $$? > $(REVB_SIGNOFF).status
 
 revb-checks:
-	$(MAKE) -f scripts/checks.mk -k $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2
+	$(MAKE) -f scripts/checks.mk -j 1 -k $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2
+
+# The same on revision B's views, with the status kept, for make signoff
+REVB_CHECKS_STATUS := $(REVB_CHECKS).status
+OWN_CHECK_THREADS  ?= 2
+
+revb-checks-run: $(REVB_VIEW_FILES) $(REVB_FINAL)/snowfinch_det.gds
+	@mkdir -p $(dir $(REVB_CHECKS_STATUS))
+	$(MAKE) -f scripts/checks.mk -j 1 -k THREADS=$(OWN_CHECK_THREADS) $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2; \
+	    echo $$? > $(REVB_CHECKS_STATUS)
 
 # Change count and frozen structures, from both sign-off reports
 REVB_CHANGES = python3 scripts/revb_changes.py --base-db $(BASE_DB) --revb-db $(REVB_DB) \

@@ -296,6 +296,7 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 # The own checks are kept in their own file.
 -include scripts/checks.mk
 -include formal/formal.mk
+-include scripts/handoff.mk
 
 OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floorplan
 

@@ -10,6 +10,7 @@ reached.
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 ab3b874    make signoff, clone            +0.011    0            +0.065    n/a       0      1,729,684   Closure of the base
+040ac94    revision B ECO, 6 threads      n/a       n/a          n/a       n/a       0      1,729,684   Revision B ECO
 fb35dea    revision B sign-off            +0.011    0            +0.065    n/a       0      1,729,684   Revision B ECO
 fb35dea    revision B ECO, routed         n/a       n/a          n/a       n/a       0      1,729,684   Revision B ECO
 6c6f94e    revision B trial, LLR ports    +0.465    0            +0.266    n/a       n/a    1,729,684   Revision B trial

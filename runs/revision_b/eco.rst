@@ -15,8 +15,12 @@ threads at the same time.
 1. ECO
 ======
 
-The ECO ran on 3 threads in 36 minutes, 15 of them in detailed routing
-(``make revb`` pins 6 threads, at which it has not yet run). The
+The ECO ran on 3 threads in 36 minutes, 15 of them in detailed routing.
+Run again with the scripts of 040ac94 on 6 threads, the count that
+``make revb`` pins, on the same base database, beside a flow on 12 threads
+and a sign-off run on 3, it took 24.6 minutes and wrote the same database
+and DEF bit for bit (SHA-256 of the database b6d9d941..., of the DEF
+13f096b9...), so every figure below holds for ``make revb`` at 6 threads. The
 pins stand on Metal2 at the top edge, 0.96 um apart, from ``llr_ready`` at
 x = 2,171.52 um to ``llr_carrier[5]`` at 2,191.68 um. The router's and the
 antenna check's own lines::

@@ -9,6 +9,8 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+1eeac53    release run, revision B        +0.011    0            +0.065    n/a       0      1,729,684   Release runs
+dde7534    release run, base              +0.011    0            +0.065    n/a       0      1,729,684   Release runs
 ab3b874    make signoff, clone            +0.011    0            +0.065    n/a       0      1,729,684   Closure of the base
 040ac94    revision B ECO, 6 threads      n/a       n/a          n/a       n/a       0      1,729,684   Revision B ECO
 fb35dea    revision B sign-off            +0.011    0            +0.065    n/a       0      1,729,684   Revision B ECO
@@ -102,12 +104,19 @@ sign-off run. Its flow line took 1,325 s, of which global placement on 6
 threads took 11.5 minutes against 7 in the run of 3d39232, and its RTL line
 1,103 s (mutants 517 s). Global placement, on the core's 130,000 cells and
 ten SRAMs, and synthesis (6 minutes, mostly one thread) set the time. A run
-on an idle machine has not been measured.
+on an idle machine has not been measured. The clean-clone CI run of
+7598866 (``.ci/run`` with an empty HOME) passed all six in 21.2 minutes
+(1,269 s) beside the global route of a ``make signoff`` run on 12 threads
+and a release run on 3.
 
 The row of ab3b874 is ``make signoff`` run as one command in a clean clone
 (12 threads, 6 hours 5 minutes), which ended in SIGNOFF PASS with every own
 check passing; its final database equals the base database of 2a0cca2 bit
 for bit (run record "Closure of the base").
+
+The release rows are ``signoff run --release`` of each configuration in the
+working checkout on the databases that make builds (run record "Release
+runs"); both ended in SIGNOFF PASS.
 
 The revision B rows are on the base database of 2a0cca2. The trial row gives
 the worst LLR port alone, setup at the slow corner and hold at the fast

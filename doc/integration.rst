@@ -261,17 +261,20 @@ flush without the SRAM words) and on revision B's netlist of fb35dea
 Not signed off
 ==============
 
-Nothing of either revision is open in ``signoff/pending``. The base ended
-in SIGNOFF PASS in the closure run of ab3b874. Revision B's sign-off run of
-fb35dea passed every check but the record, which then had no committed row
-for it; the rows have since been written. The status of the current
-``make signoff`` run of both revisions is given in the README.
+Nothing of either revision is open in ``signoff/pending``. Both revisions
+passed ``signoff run --release`` (release 1.0, run record "Release runs"),
+which runs every check but leaves the kit's extra DRC rules out at this
+size. The plain sign-off runs, which include those rules, passed every
+check: the base's in the closure run of ab3b874, and revision B's of
+fb35dea apart from the record, which then had no row for it. The README
+gives the status of the latest runs.
 
 What sign-off and the own checks do not cover, and the top must:
 
 - Timing across the block's edge at the top level, which depends on the top's
   clock tree meeting the latencies of Clocks and their latency.
 - The drop in the top's grid, beyond the block's 0.138% from its pins.
-- Liberty views in shift mode (Views).
+- Shift-mode timing of the block's ports at the top, for which no Liberty
+  view is given: the netlist, SPEF and shift SDC serve there (Views).
 - Density of the block's layers, which the drc check of sign-off leaves out
   (its note); the block has no metal fill of its own.

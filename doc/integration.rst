@@ -170,14 +170,18 @@ sign-off by an ``sg13g2_buf_4`` and loaded with 20 fF.
 ==============================  ========  ===================  ===================
 Ports                           Mode      Base                 Revision B
 ==============================  ========  ===================  ===================
-``smp_*``                       func      5.4 ns in and out    same
+``smp_*``                       both      5.4 ns in and out    same
 ``llr_*`` outputs               func      3.3 ns               4.6 ns
 ``llr_ready``                   func      3.3 ns               4.2 ns
-``ring_in_*``, ``ring_out_*``   func      18.0 ns in and out   same
+``llr_*``                       shift     3.3 ns               3.3 ns
+``ring_in_*``, ``ring_out_*``   both      18.0 ns in and out   same
 ``scan_in``, ``scan_out``       both      3.3 ns               same
-every port                      shift     3.3 ns               same
 ``core_rst_n``, ``ring_rst_n``  both      see Resets           same
 ==============================  ========  ===================  ===================
+
+The constraints set these budgets in both modes; sign-off's limits require
+them in func mode and at least 3.3 ns for every port in shift mode, where
+the LLR port carries no data.
 
 Revision B's LLR ports had +1.806 ns of setup slack on the outputs
 (``llr_data[5]`` worst) and +0.603 ns on ``llr_ready`` at their budgets, in

@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+040ac94    make signoff, clone, stopped   n/a       n/a          n/a       n/a       n/a    1,729,684   Sign-off of both revisions
 1eeac53    release run, revision B        +0.011    0            +0.065    n/a       0      1,729,684   Release runs
 dde7534    release run, base              +0.011    0            +0.065    n/a       0      1,729,684   Release runs
 ab3b874    make signoff, clone            +0.011    0            +0.065    n/a       0      1,729,684   Closure of the base
@@ -113,6 +114,11 @@ The row of ab3b874 is ``make signoff`` run as one command in a clean clone
 (12 threads, 6 hours 5 minutes), which ended in SIGNOFF PASS with every own
 check passing; its final database equals the base database of 2a0cca2 bit
 for bit (run record "Closure of the base").
+
+The row of 040ac94 is ``make signoff`` of both revisions in a clean clone,
+which rebuilt the base's final database bit for bit in 5 hours 16 minutes
+beside other runs and was stopped with the session before its sign-off
+runs ended (run record "Sign-off of both revisions").
 
 The release rows are ``signoff run --release`` of each configuration in the
 working checkout on the databases that make builds (run record "Release

@@ -1,0 +1,72 @@
+=========================================
+Run record: sign-off of both revisions
+=========================================
+
+This record holds two runs of this session: ``make signoff THREADS=12`` of
+both revisions in a clean clone of 040ac94, stopped before its sign-off
+runs, and revision B's plain ``signoff run`` with every check, the kit's
+extra DRC rules included, in the working checkout.
+
+1. make signoff of both revisions, clean clone of 040ac94
+==========================================================
+
+``make signoff THREADS=12`` started at 01:38:54 in a clean clone of 040ac94
+with ``build/`` empty. Beside it ran, in turn, revision B's ECO on 6
+threads, a CI run, and the two release runs on 3 threads (run record
+"Release runs"); from 05:43 the run was lowered to nice 10 so that
+revision B's plain sign-off run (section 2) had the cores first. The stages
+ended at the times below (h:mm from the start), against those of the
+closure run of ab3b874 (run record "Closure of the base"), and their
+databases equal that run's bit for bit (SHA-256, first 12 digits):
+
+=======================  ===========  ===========  ==============
+Stage                    This run     Closure run  Database
+=======================  ===========  ===========  ==============
+Synthesis                0:06         0:05         ae028d0b3813
+Floorplan                0:07                      bd1983ab4d85
+Placement                0:27         0:20         da2166908c51
+Scan                     0:31                      4847ae238866
+Clock tree and repair    0:41         0:33         be0f65071954
+Global route             1:17         1:07         (see below)
+Detailed route           1:58         1:45         211d3bf17255
+Antenna repair           2:13         1:55         f57a83e7d2a5
+Timing ECO               3:03         2:31         7aa4104c4d8d
+Edit stage               4:09         3:16         05de0bea2207
+Touch-up stage           5:15         3:53         1f6e60c3f96c
+Final database, GDS      5:16         3:53         1f6e60c3f96c
+=======================  ===========  ===========  ==============
+
+The global route database differs from the closure run's
+(94d54a01c1d5 against 574231e33a0b) while the detailed route built on it
+is equal, as are all later ones; where the two global route databases
+differ was not looked into.
+
+The final database is the touch-up stage's, as in the closure run, and so
+the database on which revision B's ECO and both release runs were made. The
+DEF streamed from it is equal too (cca9e5aeef8f). The GDS (4948d1ea66b6,
+the closure run's 06cfb0ceed2d) differs from the closure run's in 2,160
+bytes; the first of them lie in the library header's date fields, and the
+rest were not looked into. The stages ran slower than in the closure run,
+by up to 1 hour 22 minutes at the touch-up stage, because of the runs
+beside them and the lowered priority after 05:43.
+
+At 5:16 the run's ``make -j 4`` of the sign-off goals started the base's
+sign-off run on 7 threads, revision B's ECO on 6 and the base's views
+beside them, all at nice 10. Each sign-off run takes about 1 hour 45
+minutes, most of it in the kit's extra DRC rules, one of which takes 1 hour
+23 minutes on one thread, so the run could not end within this session's
+six hours, and it was stopped with the session. The time of the whole
+command is therefore still not measured. From the closure run and this
+one, it is the flow (3 hours 53 minutes to the final database in the
+closure run, with other runs beside it), then revision B's ECO (25 minutes
+on 6 threads) and its sign-off run (about 1 hour 45 minutes), with the
+base's sign-off run beside them: about 6 hours in all, measured only once
+the command runs alone from the start of a session.
+
+2. Revision B, plain sign-off run
+=================================
+
+``signoff run signoff/snowfinch_det_revb.toml --record -j 7`` started at
+05:43 in the working checkout at 1c3e706, on revision B's ECO database
+(b6d9d941...) and GDS (5cb2dead...). It was still running, in the kit's
+extra DRC rules, when this record was written.

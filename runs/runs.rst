@@ -117,8 +117,8 @@ for bit (run record "Closure of the base").
 
 The row of 040ac94 is ``make signoff`` of both revisions in a clean clone,
 which rebuilt the base's final database bit for bit in 5 hours 16 minutes
-beside other runs and was stopped with the session before its sign-off
-runs ended (run record "Sign-off of both revisions").
+beside other runs and was stopped by hand before its sign-off runs
+ended (run record "Sign-off of both revisions").
 
 The release rows are ``signoff run --release`` of each configuration in the
 working checkout on the databases that make builds (run record "Release

@@ -55,7 +55,7 @@ sign-off run on 7 threads, revision B's ECO on 6 and the base's views
 beside them, all at nice 10. Each sign-off run takes about 1 hour 45
 minutes, most of it in the kit's extra DRC rules, one of which takes 1 hour
 23 minutes on one thread, so the run could not end within this session's
-six hours, and it was stopped with the session. The time of the whole
+six hours; it was stopped by hand at 07:40, after the OOM kill of section 2. The time of the whole
 command is therefore still not measured. From the closure run and this
 one, it is the flow (3 hours 53 minutes to the final database in the
 closure run, with other runs beside it), then revision B's ECO (25 minutes
@@ -68,5 +68,22 @@ the command runs alone from the start of a session.
 
 ``signoff run signoff/snowfinch_det_revb.toml --record -j 7`` started at
 05:43 in the working checkout at 1c3e706, on revision B's ECO database
-(b6d9d941...) and GDS (5cb2dead...). It was still running, in the kit's
-extra DRC rules, when this record was written.
+(b6d9d941...) and GDS (5cb2dead...). By 07:28 it had passed 28 checks
+(lock, design, size, structure, placement, bench, equiv, antenna,
+crossings, coverage, parasitics, electrical, slack, corners, frozen 12 of
+12, exceptions, constrained, clocks, sdc, routing, grid, power, gatesim,
+macros, ir, mutants, lvs, rtl), and its drc check was running the kit's
+extra rules, four of them at once. At 07:28 the kernel's OOM killer ended
+the run's main process (11.4 GB resident), with 44 GB of the machine's
+47 GB in use. From 06:56 the ``make signoff`` run of section 1 had run
+beside it the base's sign-off run (about 9 GB in its main process and 3 to
+4.4 GB in each of its DRC processes), revision B's ECO (up to 6 GB) and the
+base's views. The run
+therefore has no verdict and wrote no rows; its klayout processes and the
+clone's runs were stopped by hand afterwards.
+
+Two sign-off runs in their DRC, an ECO and views beside them did not fit
+in this machine's memory. Whether
+``make signoff``'s own two runs, which overlap in their DRC, fit alone has
+not been measured; if not, they must run one after the other, which adds
+about 1 hour 45 minutes to the command.

@@ -300,9 +300,12 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 
 OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floorplan
 
-# Each sign-off run takes half the machine, so that the base's runs
-# beside revision B's ECO and sign-off.
-SIGNOFF_THREADS ?= 7
+# Each sign-off run takes four job slots. The base's run goes beside
+# revision B's ECO and then beside revision B's sign-off run, and two runs
+# on 7 slots each, with an ECO and views beside them, ran this machine's
+# 47 GB out (run record "Both revisions by make signoff"); fewer slots
+# hold fewer DRC and LVS processes in memory at once.
+SIGNOFF_THREADS ?= 4
 
 # Revision B, the north-edge ECO on the base's final database
 -include eco/revb/revb.mk

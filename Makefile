@@ -303,7 +303,7 @@ OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floo
 # Each sign-off run takes four job slots. The base's run goes beside
 # revision B's ECO and then beside revision B's sign-off run, and two runs
 # on 7 slots each, with an ECO and views beside them, ran this machine's
-# 47 GB out (run record "Both revisions by make signoff"); fewer slots
+# 47 GB out (run record "Sign-off of both revisions"); fewer slots
 # hold fewer DRC and LVS processes in memory at once.
 SIGNOFF_THREADS ?= 4
 

@@ -54,7 +54,11 @@ The SPEF of each corner is extracted with the kit's OpenRCX rules and the
 factor above, as sign-off extracts. Each Liberty view is written by
 ``write_timing_model`` in a session that has only its own corner's Liberty
 and SPEF loaded, because with several corners loaded the fast view takes the
-slow corner's clock-to-output delays and hides hold misses at the top. The
+slow corner's clock-to-output delays and hides hold misses at the top. In
+the committed views the rising clock-to-output of ``llr_valid`` at the
+smallest load index reads 3.398, 2.140 and 1.431 ns at slow, typical and
+fast in the base, and 3.413, 2.157 and 1.447 ns in revision B (read from
+the Liberty files), so each view carries its own corner's delays. The
 Liberty views are of func mode (``scan_en`` and ``test_mode`` held at 0),
 with the port driving cells left out, since the model would otherwise count
 the clock port's driving cell into every arc. Shift-mode timing at the top

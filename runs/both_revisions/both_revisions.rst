@@ -2,10 +2,12 @@
 Run record: sign-off of both revisions
 =========================================
 
-This record holds two runs of this session: ``make signoff THREADS=12`` of
-both revisions in a clean clone of 040ac94, stopped before its sign-off
-runs, and revision B's plain ``signoff run`` with every check, the kit's
-extra DRC rules included, in the working checkout.
+This record holds three runs: ``make signoff THREADS=12`` of both
+revisions in a clean clone of 040ac94, stopped before its sign-off runs,
+and revision B's plain ``signoff run`` with every check, the kit's extra
+DRC rules included, in the working checkout (sections 1 and 2, one
+session); and ``make signoff THREADS=12`` in a clean clone of ae6ab30,
+with nothing else running, in the next session (section 3).
 
 1. make signoff of both revisions, clean clone of 040ac94
 ==========================================================
@@ -87,3 +89,51 @@ in this machine's memory. Whether
 ``make signoff``'s own two runs, which overlap in their DRC, fit alone has
 not been measured; if not, they must run one after the other, which adds
 about 1 hour 45 minutes to the command.
+
+
+3. make signoff of both revisions, clean clone of ae6ab30
+==========================================================
+
+``make signoff THREADS=12`` started at 08:06:48 in a clean clone of ae6ab30
+with ``build/`` empty, at the first minute of a session, with nothing else
+running on the machine but a memory log (``free`` and the five largest
+processes once a minute). ae6ab30 changed only the sign-off runs' job
+slots (``SIGNOFF_THREADS`` 7 to 4) after the out-of-memory kill of
+section 2. The stages ended at the times below (h:mm from the start), and
+their databases equal the closure run's bit for bit (SHA-256, first 12
+digits):
+
+=======================  ===========  ===========  ===========  ==============
+Stage                    This run     Section 1    Closure run  Database
+=======================  ===========  ===========  ===========  ==============
+Synthesis                0:07         0:06         0:05         ae028d0b3813
+Floorplan                0:07         0:07                      bd1983ab4d85
+Placement                0:28         0:27         0:20         da2166908c51
+Scan                     0:33         0:31                      4847ae238866
+Clock tree and repair    0:46         0:41         0:33         be0f65071954
+Global route             1:32         1:17         1:07         35e475238fe8
+Detailed route           2:18         1:58         1:45         211d3bf17255
+Antenna repair           2:35         2:13         1:55         f57a83e7d2a5
+Timing ECO               3:29         3:03         2:31         7aa4104c4d8d
+Edit stage               4:42         4:09         3:16         05de0bea2207
+Touch-up stage           5:33         5:15         3:53         1f6e60c3f96c
+Final database, GDS      5:35         5:16         3:53         1f6e60c3f96c
+=======================  ===========  ===========  ===========  ==============
+
+The global route database differs again, from both earlier runs'
+(94d54a01c1d5 and 574231e33a0b), while every later database is equal; the
+final DEF is equal too (cca9e5aeef8f), and the GDS (9a6884c2c5eb) differs
+from both earlier GDS files, whose first differing bytes lay in the
+header's date fields. Alone on the machine, this run was slower at every
+stage than the closure run and than section 1, which both had other runs
+beside them: 5 hours 35 minutes to the final GDS against 3 hours 53
+minutes. The processor reported 1,996 MHz; the cause of the slowdown was
+not found. The memory log read at most 17.6 GB in use up to the final
+GDS.
+
+At 5:35 the ``make -j 4`` of the sign-off goals started the base's sign-off
+run on 4 job slots, revision B's ECO on 6 threads, the final timing
+reports and the base's views. Revision B's ECO (about 25 to 35 minutes)
+and its sign-off run (about 1 hour 45 minutes) follow, so at this speed
+the whole command takes about 8 hours, past both the six hours aimed at
+and the eight hours of a session; what the run reached is recorded below.

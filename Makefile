@@ -300,12 +300,12 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 
 OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floorplan
 
-# Each sign-off run takes four job slots. The base's run goes beside
-# revision B's ECO and then beside revision B's sign-off run, and two runs
-# on 7 slots each, with an ECO and views beside them, ran this machine's
-# 47 GB out (run record "Sign-off of both revisions"); fewer slots
-# hold fewer DRC and LVS processes in memory at once.
-SIGNOFF_THREADS ?= 4
+# Each sign-off run takes eight job slots. Two runs side by side, each in
+# its DRC with up to four of the kit's extra rules at once, held 45.6 GB of
+# this machine's 48.3 GB on four slots each, and ran it out on seven (run
+# record "Sign-off of both revisions"), so make signoff runs them one after
+# the other.
+SIGNOFF_THREADS ?= 8
 
 # Revision B, the north-edge ECO on the base's final database
 -include eco/revb/revb.mk
@@ -334,14 +334,16 @@ base-checks-run: $(VIEW_FILES) $(FINAL_DIR)/$(DESIGN).gds
 	    echo $$? > $(BASE_CHECKS_STATUS)
 
 # The base is built first on THREADS. Its sign-off run then starts beside
-# revision B's ECO; the views, the final timing reports and the own
-# checks of both revisions take the other slots (make -j 4). Revision B's
-# change count reads both sign-off reports, so it runs last.
-SIGNOFF_GOALS := signoff-run revb-signoff-run base-checks-run revb-checks-run \
+# revision B's ECO, the views, the final timing reports and the own checks
+# of both revisions (make -j 4). Revision B's sign-off run follows alone,
+# since two runs at once do not fit in memory. Revision B's change count
+# reads both sign-off reports, so it runs last.
+SIGNOFF_GOALS := signoff-run $(REVB_FINAL)/snowfinch_det.gds base-checks-run revb-checks-run \
                  $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 
 signoff: $(FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) -j 4 $(SIGNOFF_GOALS)
+	$(MAKE) revb-signoff-run
 	$(MAKE) revb-changes; changes=$$?; \
 	    failed=0; \
 	    test "$$(cat $(BUILD_ROOT)/signoff/full.status)" = 0 || \

@@ -134,7 +134,7 @@ $(REVB_VIEWS)/snowfinch_det.%.sdc: $(REVB_VIEWS)/snowfinch_det_slow.spef $(REVB_
 # ------------------------------------------------------------------
 
 REVB_CONFIG      := signoff/snowfinch_det_revb.toml
-SIGNOFF_THREADS  ?= 6
+SIGNOFF_THREADS  ?= 8
 REVB_SIGNOFF     := $(BUILD_ROOT)/signoff/revb
 BASE_SIGNOFF     ?= $(BUILD_ROOT)/signoff/full
 REVB_CHECKS      := $(BUILD_ROOT)/checks/revb

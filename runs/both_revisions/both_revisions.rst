@@ -133,7 +133,46 @@ GDS.
 
 At 5:35 the ``make -j 4`` of the sign-off goals started the base's sign-off
 run on 4 job slots, revision B's ECO on 6 threads, the final timing
-reports and the base's views. Revision B's ECO (about 25 to 35 minutes)
-and its sign-off run (about 1 hour 45 minutes) follow, so at this speed
-the whole command takes about 8 hours, past both the six hours aimed at
-and the eight hours of a session; what the run reached is recorded below.
+reports and the base's views. What followed (clock times):
+
+- 13:51: final timing reports of both modes written.
+- 14:05: revision B's ECO database and DEF written, equal to those of its
+  earlier ECO runs on 3 and 6 threads (b6d9d94136aa, 13f096b94fb7), 24
+  minutes after the base's GDS; its GDS (2e45f618f4c0) at 14:06, when its
+  sign-off run started on 4 job slots beside the base's.
+- 14:22: the base's own checks passed (clock tree, scan flush of 16 chains,
+  four-state reset on RTL and hand-off netlist, TopMetal2, floorplan;
+  status 0).
+- 14:47: revision B's own checks passed (clock tree, scan flush, reset,
+  TopMetal2; status 0), with the same figures as the base's: core_clk
+  insertion 2.635 ns and skew 0.556 ns over 5,611 pins.
+
+Both revisions' views from this run equal the committed package in
+``views/`` byte for byte (LEF, pin order, Liberty at three corners, SDC of
+both modes, netlist); the six SPEF files equal the earlier builds' but for
+their ``*DATE`` line.
+
+By 14:48 the base's sign-off run had passed design, size, structure, equiv,
+placement, crossings, antenna, grid, electrical, parasitics, slack,
+corners, lvs, power and bench, and revision B's design, size, structure,
+placement, antenna, equiv, crossings, frozen (12 of 12), grid and bench;
+each was in its DRC. With both runs in the kit's extra DRC rules (three and
+two klayout processes of 2.3 to 4.5 GB, and main processes of 9.0 and 10.4
+GB), the memory log read 45.6 GB in use of 48.3 GB at 14:45. At 14:15 the
+base's run was given an OOM score adjustment of 500 so that an OOM kill
+would take it rather than revision B's; at 14:47, when the remaining
+times showed that revision B's run could not end within the session, the
+adjustment was moved to revision B's run.
+
+On 4 job slots the DRC of each run takes longer than on 12: its six extra
+rules, two of which took 1 hour 18 and 1 hour 23 minutes in the closure
+run, and its three other decks share the slots with the other checks.
+Neither sign-off run could therefore end within this session, which ends
+8 hours after its first step. Commit 747b9bd changes ``make signoff`` so
+that revision B's sign-off run follows the base's, each on 8 job slots,
+with the base's still beside revision B's ECO, views and own checks: two
+runs at once do not fit in this machine's memory with any margin. At the
+closure run's speed (3 hours 53 minutes to the final GDS, 1 hour 45
+minutes for a sign-off run) that order takes about 7 hours 25 minutes; at
+this session's speed about 9 hours. The command has therefore still not
+been seen to end for both revisions in one session.

@@ -162,7 +162,12 @@ GB), the memory log read 45.6 GB in use of 48.3 GB at 14:45. At 14:15 the
 base's run was given an OOM score adjustment of 500 so that an OOM kill
 would take it rather than revision B's; at 14:47, when the remaining
 times showed that revision B's run could not end within the session, the
-adjustment was moved to revision B's run.
+adjustment was moved to revision B's run. Use rose to 46.7 GB at 14:52 and
+48.0 GB at 15:07, with both runs' extra DRC rules running (seven klayout
+processes of 1.6 to 4.5 GB), and at 15:07:45 revision B's sign-off run,
+which could not end within the session, was stopped by hand (its status
+143) so that the base's could go on; use fell to 23.7 GB. By then
+revision B's run had also passed lvs (12 of 12).
 
 On 4 job slots the DRC of each run takes longer than on 12: its six extra
 rules, two of which took 1 hour 18 and 1 hour 23 minutes in the closure

@@ -9,7 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
-ae6ab30    make signoff, clone, cut off   n/a       n/a          n/a       n/a       n/a    1,729,684   Sign-off of both revisions
+ae6ab30    make signoff, clone, base      +0.011    0            +0.065    n/a       0      1,729,684   Sign-off of both revisions
 040ac94    make signoff, clone, stopped   n/a       n/a          n/a       n/a       n/a    1,729,684   Sign-off of both revisions
 1eeac53    release run, revision B        +0.011    0            +0.065    n/a       0      1,729,684   Release runs
 dde7534    release run, base              +0.011    0            +0.065    n/a       0      1,729,684   Release runs
@@ -124,9 +124,10 @@ ended (run record "Sign-off of both revisions").
 The row of ae6ab30 is ``make signoff`` of both revisions in a clean clone,
 alone on the machine, which rebuilt the base's final database and revision
 B's ECO database bit for bit (5 hours 35 minutes to the base's GDS) and
-passed every own check of both revisions; its two sign-off runs, side by
-side, had not ended when the session ended (run record "Sign-off of both
-revisions", section 3).
+passed every own check of both revisions; its base sign-off run ended in
+SIGNOFF PASS, and revision B's, beside it, was stopped by hand when memory
+ran short and it could not end within the session (run record "Sign-off of
+both revisions", section 3).
 
 The release rows are ``signoff run --release`` of each configuration in the
 working checkout on the databases that make builds (run record "Release

@@ -169,6 +169,22 @@ which could not end within the session, was stopped by hand (its status
 143) so that the base's could go on; use fell to 23.7 GB. By then
 revision B's run had also passed lvs (12 of 12).
 
+The base's sign-off run ended at 15:45 (7,407 s, its drc 7,194 s)::
+
+   PASS  drc          3 of 3 items passed, 7194 s
+   PASS  mutants      2 of 2 items passed, 7407 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS snowfinch_det: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The figures that it wrote to ``runs/signoff.csv`` equal the committed rows
+(the clone's file showed no change). ``make signoff`` then ran revision B's
+change count, which failed for want of revision B's sign-off report, and
+ended at 15:45:35, after 7 hours 39 minutes, with status 2 and the lines
+"signoff run of revision B failed" and "revision B's change count or
+frozen structures failed". So this run signed off the base again, rebuilt
+revision B bit for bit and passed every own check of both, and did not
+sign off revision B.
+
 On 4 job slots the DRC of each run takes longer than on 12: its six extra
 rules, two of which took 1 hour 18 and 1 hour 23 minutes in the closure
 run, and its three other decks share the slots with the other checks.

@@ -273,9 +273,12 @@ Nothing of either revision is open in ``signoff/pending``. Both revisions
 passed ``signoff run --release`` (release 1.0, run record "Release runs"),
 which runs every check but leaves the kit's extra DRC rules out at this
 size. The plain sign-off runs, which include those rules, passed every
-check: the base's in the closure run of ab3b874, and revision B's of
-fb35dea apart from the record, which then had no row for it. The README
-gives the status of the latest runs.
+check: the base's in the closure run of ab3b874 and again in ``make
+signoff`` of both revisions at ec47759, and revision B's in that same
+``make signoff`` run (SIGNOFF PASS, 29 checks, frozen 12 of 12), which
+also passed every own check of both revisions (run record "Sign-off of
+both revisions", section 4). The README gives the status of the latest
+runs.
 
 What sign-off and the own checks do not cover, and the top must:
 

@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+ec47759    make signoff, clone, both      +0.011    0            +0.065    n/a       0      1,729,684   Sign-off of both revisions
 ae6ab30    make signoff, clone, base      +0.011    0            +0.065    n/a       0      1,729,684   Sign-off of both revisions
 040ac94    make signoff, clone, stopped   n/a       n/a          n/a       n/a       n/a    1,729,684   Sign-off of both revisions
 1eeac53    release run, revision B        +0.011    0            +0.065    n/a       0      1,729,684   Release runs
@@ -128,6 +129,15 @@ passed every own check of both revisions; its base sign-off run ended in
 SIGNOFF PASS, and revision B's, beside it, was stopped by hand when memory
 ran short and it could not end within the session (run record "Sign-off of
 both revisions", section 3).
+
+The row of ec47759 is ``make signoff`` run again in that clone, brought to
+ec47759, which changes no flow input: it rebuilt nothing and ended with
+status 0 after 2 hours 33 minutes, in SIGNOFF PASS for the base (28
+checks) and for revision B (29 checks, frozen 12 of 12), with every own
+check of both revisions and revision B's change count (0 of 133,081 cells
+added or moved) passing. Its figures are both revisions'; they equal the
+committed rows of ``runs/signoff.csv`` (run record "Sign-off of both
+revisions", section 4).
 
 The release rows are ``signoff run --release`` of each configuration in the
 working checkout on the databases that make builds (run record "Release

@@ -6,8 +6,10 @@ This record holds three runs: ``make signoff THREADS=12`` of both
 revisions in a clean clone of 040ac94, stopped before its sign-off runs,
 and revision B's plain ``signoff run`` with every check, the kit's extra
 DRC rules included, in the working checkout (sections 1 and 2, one
-session); and ``make signoff THREADS=12`` in a clean clone of ae6ab30,
-with nothing else running, in the next session (section 3).
+session); ``make signoff THREADS=12`` in a clean clone of ae6ab30,
+with nothing else running, in the next session (section 3); and the same
+command run again in that clone, brought to ec47759, in the session after
+(section 4).
 
 1. make signoff of both revisions, clean clone of 040ac94
 ==========================================================
@@ -197,3 +199,74 @@ closure run's speed (3 hours 53 minutes to the final GDS, 1 hour 45
 minutes for a sign-off run) that order takes about 7 hours 25 minutes; at
 this session's speed about 9 hours. The command has therefore still not
 been seen to end for both revisions in one session.
+
+
+4. make signoff again in the clone of section 3, at ec47759
+============================================================
+
+The clone of section 3 kept its ``build/`` folder into the next session.
+It was brought from ae6ab30 to ec47759 (``git pull``), which changes the
+Makefile's sign-off orchestration (revision B's sign-off run after the
+base's, each on 8 job slots, commit 747b9bd), revision B's sign-off job
+slots and documents, and no input of any flow stage. Before the run, the
+``sha256sum`` line of every stage's stamp, taken from ``make -n signoff``,
+was run and compared with the stamp in ``build/``: all fifteen base stages
+(synthesis to GDS), revision B's ECO and GDS, and both revisions' views
+were equal, so the command would rebuild nothing.
+
+``make signoff THREADS=12`` then ran with an empty HOME at 16:03:44, at the
+first minute of the session, with nothing else on the machine but the
+memory log of section 3. It ran no flow stage (its log has no OpenROAD,
+Yosys or KLayout stage command; the final reports were "up to date"), and:
+
+- 16:03:49 to 17:23:04 (4,755 s): the base's sign-off run on 8 job slots,
+  beside both revisions' own checks on 2 threads each. Its drc took
+  4,752 s, against 7,194 s on 4 slots beside revision B's run in section
+  3::
+
+     PASS  drc          3 of 3 items passed, 4752 s
+     SIGNOFF PASS snowfinch_det: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+- 16:20: both revisions' own checks passed (status 0 each): clock tree
+  (core_clk func insertion 2.635 ns, skew 0.556 ns over 5,611 pins, on
+  each final database), scan flush of 16 chains with every SRAM word,
+  four-state reset on the RTL and on each hand-off netlist (0 unknown in
+  89,903 output samples), TopMetal2 (0 shapes in each GDS and database)
+  and the base's floorplan (utilisation 50.3%).
+- 17:23:22 to 18:36:52 (4,410 s): revision B's sign-off run on 8 job
+  slots, alone::
+
+     PASS  frozen       12 of 12 items passed, 806 s
+     PASS  drc          3 of 3 items passed, 4408 s
+     SIGNOFF PASS snowfinch_det_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+- 18:37: revision B's change count on both sign-off reports::
+
+     check-revb-changes PASS: 12 frozen items pass; added or moved: 0 of 133081 placed cells of the base, 0.000% (bound 2.0%)
+
+  with supply shapes 92,060 in each (0 differ), 1,652 clock nets (0 with
+  other wires) and 10 SRAM places (0 lines differ).
+
+The command ended at 18:37:28 with status 0 after 2 hours 33 minutes
+(9,224 s). The record check is not applicable in a clone, which has no
+locked limits beside it to compare; the figures that both runs wrote to
+``runs/signoff.csv`` equal the committed rows (the clone's file showed no
+change), so the README's columns stand: setup +0.011 ns and hold
++0.065 ns for both, power 146.21 mW (base) and 146.28 mW (revision B). The
+databases were those of section 3: final base odb 1f6e60c3..., GDS
+9a6884c2..., revision B odb b6d9d941..., GDS 2e45f618.... The memory log
+peaked at 29.3 GB in use (17:45, revision B's run alone), against 48.0 GB
+with both runs side by side in section 3.
+
+So ``make signoff`` in a clean clone has built both revisions (section 3)
+and, run again there without rebuilding, ended in SIGNOFF PASS for
+``snowfinch_det`` and ``snowfinch_det_revb`` with every own script and the
+change count passing. It has not been seen to do all of this in one
+uninterrupted invocation from an empty ``build/``: that takes longer than a
+session allows. From the measured parts, such an invocation is the flow to
+the base's GDS (3 hours 53 minutes in the closure run, 5 hours 35 minutes
+in section 3), then the base's sign-off run (1 hour 19 minutes) beside
+revision B's ECO and views (about 30 minutes) and the own checks (about 16
+minutes), then revision B's sign-off run (1 hour 14 minutes): about 6 hours
+26 minutes at the closure run's speed and 8 hours 8 minutes at section 3's,
+against the six hours aimed at.

@@ -91,8 +91,10 @@ record failed only because ``runs/signoff.csv`` had no row of revision B
 yet. The rows were then written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on the same database, and ``make signoff`` now runs both sign-offs with
-``--record``. A full run that ends in SIGNOFF PASS for revision B has not
-been made.
+``--record``. A full run that ends in SIGNOFF PASS for revision B had not
+been made then; the first is the one in ``make signoff`` at ec47759, on the
+same ECO database rebuilt bit for bit (29 checks passed; run record
+"Sign-off of both revisions", section 4).
 
 The worst slacks, from the timing reports of that run, are listed below.
 

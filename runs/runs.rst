@@ -106,11 +106,12 @@ of 83b989e passed all six in 22.1 minutes (1,326 s) beside the DRC of a
 sign-off run. Its flow line took 1,325 s, of which global placement on 6
 threads took 11.5 minutes against 7 in the run of 3d39232, and its RTL line
 1,103 s (mutants 517 s). Global placement, on the core's 130,000 cells and
-ten SRAMs, and synthesis (6 minutes, mostly one thread) set the time. A run
-on an idle machine has not been measured. The clean-clone CI run of
+ten SRAMs, and synthesis (6 minutes, mostly one thread) set the time. The clean-clone CI run of
 7598866 (``.ci/run`` with an empty HOME) passed all six in 21.2 minutes
 (1,269 s) beside the global route of a ``make signoff`` run on 12 threads
-and a release run on 3.
+and a release run on 3. The clean-clone CI run of ba55886 (``.ci/run``, which
+sets an empty HOME) passed all six in 12.1 minutes (726
+s) alone on the machine, the first CI run measured idle.
 
 The row of ab3b874 is ``make signoff`` run as one command in a clean clone
 (12 threads, 6 hours 5 minutes), which ended in SIGNOFF PASS with every own

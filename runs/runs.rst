@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+41ee58a    make signoff, clone, to GDS    n/a       n/a          n/a       n/a       0      1,729,684   Sign-off of both revisions
 ec47759    make signoff, clone, both      +0.011    0            +0.065    n/a       0      1,729,684   Sign-off of both revisions
 ae6ab30    make signoff, clone, base      +0.011    0            +0.065    n/a       0      1,729,684   Sign-off of both revisions
 040ac94    make signoff, clone, stopped   n/a       n/a          n/a       n/a       n/a    1,729,684   Sign-off of both revisions
@@ -139,6 +140,12 @@ check of both revisions and revision B's change count (0 of 133,081 cells
 added or moved) passing. Its figures are both revisions'; they equal the
 committed rows of ``runs/signoff.csv`` (run record "Sign-off of both
 revisions", section 4).
+
+The row of 41ee58a is ``make signoff`` in a new clean clone, with
+``build/`` empty, stopped by hand after the base's GDS, which it reached in
+2 hours 45 minutes against 5 hours 35 in the clone of ae6ab30; its final
+database equals the base's (1f6e60c3...), and its routing check reads 0
+DRC violations; it reached no sign-off timing of its own (run record "Sign-off of both revisions", section 5).
 
 The release rows are ``signoff run --release`` of each configuration in the
 working checkout on the databases that make builds (run record "Release

@@ -2,14 +2,15 @@
 Run record: sign-off of both revisions
 =========================================
 
-This record holds three runs: ``make signoff THREADS=12`` of both
+This record holds the runs below: ``make signoff THREADS=12`` of both
 revisions in a clean clone of 040ac94, stopped before its sign-off runs,
 and revision B's plain ``signoff run`` with every check, the kit's extra
 DRC rules included, in the working checkout (sections 1 and 2, one
 session); ``make signoff THREADS=12`` in a clean clone of ae6ab30,
-with nothing else running, in the next session (section 3); and the same
+with nothing else running, in the next session (section 3); the same
 command run again in that clone, brought to ec47759, in the session after
-(section 4).
+(section 4); and, in that session, the command in a new clean clone of
+41ee58a, stopped after the base's GDS (section 5).
 
 1. make signoff of both revisions, clean clone of 040ac94
 ==========================================================
@@ -270,3 +271,50 @@ revision B's ECO and views (about 30 minutes) and the own checks (about 16
 minutes), then revision B's sign-off run (1 hour 14 minutes): about 6 hours
 26 minutes at the closure run's speed and 8 hours 8 minutes at section 3's,
 against the six hours aimed at.
+
+5. make signoff from an empty build folder, clean clone of 41ee58a, stopped
+============================================================================
+
+To measure the flow's speed on the machine of section 4, ``make signoff
+THREADS=12`` was started at 18:52:10 in a new clean clone of 41ee58a with
+``build/`` empty and an empty HOME, with nothing else running after a CI
+run had ended. It was stopped by hand at 21:38:58, 2 hours 47 minutes in,
+with the base's sign-off run, revision B's ECO and the base's views
+running beside each other, so that the session's work could land within
+its six hours. The stages ended at these times (h:mm from the
+start), against section 3's:
+
+=======================  ===========  ===========
+Stage                    Section 5    Section 3
+=======================  ===========  ===========
+synthesis                0:03         0:07
+floorplan                0:03         0:07
+placement                0:13         0:28
+scan insertion           0:15         0:33
+clock tree and repair    0:22         0:46
+global route             0:45         1:32
+detailed route           1:08         2:18
+antenna repair           1:17         2:35
+timing ECO               1:43         3:29
+edit stage               2:17         4:42
+touch-up stage           2:44         5:33
+final database and GDS   2:45         5:35
+=======================  ===========  ===========
+
+Every stage took about half its time in section 3, on the same thread
+count and the same reported clock (1,996 MHz); the cause of section 3's
+slower run was not found. The databases equal section 3's: floorplan
+bd1983ab..., placement da216690..., scan 4847ae23..., clock tree repair
+be0f6507..., detailed route 211d3bf1..., antenna f57a83e7..., and the
+touch-up and final database 1f6e60c3...; the global-route database differs
+again (96bedd80... against 35e47523...), as in every rebuild, and its
+successors are equal. The GDS differs from section 3's only in the dates of
+its library record and its 269 structure records (the only records whose
+bytes differ).
+
+From the measured parts, an uninterrupted ``make signoff`` on this
+machine at this speed takes 2 hours 45 minutes to the base's GDS, then
+the base's sign-off run (1 hour 19 minutes in section 4) beside revision
+B's ECO, views and own checks, then revision B's sign-off run (1 hour 14
+minutes): about 5 hours 18 minutes, within the six hours aimed at. That
+sum has not been seen as one run.

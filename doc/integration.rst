@@ -143,16 +143,16 @@ B from its sign-off run of fb35dea (run record "Revision B ECO"). Each
 register's latency is midway between its early and late arrival, with the
 5% derates of the constraints. Func and shift give the same figures.
 
-=========  ===========  ===============  ===============  =============================
-Corner     Clock        Base (ns)        Revision B (ns)  Earliest to latest register
-=========  ===========  ===============  ===============  =============================
-slow       ``core_clk`` 2.095            2.095            1.980 to 2.509
-slow       ``ring_clk`` 0.905            0.905            0.772 to 0.939
-typ        ``core_clk`` 1.370            1.370            1.298 to 1.670
-typ        ``ring_clk`` 0.580            0.580            0.490 to 0.606
-fast       ``core_clk`` 0.960            0.960            0.897 to 1.211
-fast       ``ring_clk`` 0.399            0.399            0.333 to 0.422
-=========  ===========  ===============  ===============  =============================
+=========  ============  ===============  ===============  =============================
+Corner     Clock         Base (ns)        Revision B (ns)  Earliest to latest register
+=========  ============  ===============  ===============  =============================
+slow       ``core_clk``  2.095            2.095            1.980 to 2.509
+slow       ``ring_clk``  0.905            0.905            0.772 to 0.939
+typ        ``core_clk``  1.370            1.370            1.298 to 1.670
+typ        ``ring_clk``  0.580            0.580            0.490 to 0.606
+fast       ``core_clk``  0.960            0.960            0.897 to 1.211
+fast       ``ring_clk``  0.399            0.399            0.333 to 0.422
+=========  ============  ===============  ===============  =============================
 
 The last column and the register counts (5,601 on ``core_clk`` and 740 on
 ``ring_clk``, SRAMs and clock gates aside) come from ``make handoff``'s

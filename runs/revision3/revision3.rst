@@ -27,14 +27,14 @@ The table lists the cell counts. Unit counts come from Yosys and ABC on each
 unit alone; the block count is signoff's size check on the flow's synthesis
 of commit 532c79c (buffers and ties aside).
 
-=====================  ============  ============
-Item                   Revision 2    Revision 3
-=====================  ============  ============
-fwd_rec (unit)         69,654        39,739
-bwd_rec (unit)         69,711        39,923
-block (signoff size)   161,460       104,120
+======================  ============  ============
+Item                    Revision 2    Revision 3
+======================  ============  ============
+fwd_rec (unit)          69,654        39,739
+bwd_rec (unit)          69,711        39,923
+block (signoff size)    161,460       104,120
 ceiling (1.5 x 66,000)  99,000        99,000
-=====================  ============  ============
+======================  ============  ============
 
 The block stays 5% over the ceiling. The products (16 complex products and
 16 look-ahead real parts a recursion, 8 x 8 bits) are about half of each

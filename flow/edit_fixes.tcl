@@ -153,18 +153,26 @@ proc buffer_sram_outputs {cap_limit buffer_cell halo} {
 }
 
 # The net that carries test_mode into the design: its port buffer's
-# output, or the port's net where there is no buffer.
+# output. An antenna diode on the port net is not a load of the logic;
+# any other load beside the buffer stops the stage.
 proc test_mode_net {} {
     global block
     set port_net [[$block findBTerm test_mode] getNet]
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-    if {[llength $loads] == 1} {
-        set inst [[lindex $loads 0] getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            return [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            continue
         }
+        lappend loads $iterm
     }
-    return $port_net
+    if {[llength $loads] != 1} {
+        error "edit_fixes.tcl: the test_mode port net has [llength $loads] loads besides antenna diodes, not its port buffer alone"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        error "edit_fixes.tcl: the test_mode port net drives [$inst getName] ([[$inst getMaster] getName]), not a buffer"
+    }
+    return [[$inst findITerm X] getNet]
 }
 
 # Each scan_out port's output buffer takes its chain's last flop through

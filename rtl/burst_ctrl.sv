@@ -299,21 +299,24 @@ module burst_ctrl (
   // ------------------------------------------------------------------
   // Drain
   // ------------------------------------------------------------------
-  // Up to two bursts can be in llr_out at once: one being read and one
-  // whose last words still wait at the port. drain_active stays high
-  // until the drain_done of the last of them.
+  // A drain starts once the previous one has read its last word, so
+  // with the port stalled up to five drains are outstanding: the last
+  // words of four bursts in the four entries of llr_out's queue and one
+  // drain waiting to read. drains counts them, and drain_active, the
+  // enable of llr_out's clock gate, stays high until the drain_done of
+  // the last of them.
 
-  logic [1:0] drains;
-  logic [1:0] drains_next;
+  logic [2:0] drains;
+  logic [2:0] drains_next;
 
-  assign drains_next = drains + {1'b0, drain_go} - {1'b0, drain_done};
+  assign drains_next = drains + {2'b0, drain_go} - {2'b0, drain_done};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_start   <= 1'b0;
       drain_reading <= 1'b0;
       drain_active  <= 1'b0;
-      drains        <= 2'd0;
+      drains        <= 3'd0;
       drain_rev     <= 1'b1;
       drain_length  <= 10'd0;
       drain_carrier <= 6'd0;
@@ -322,7 +325,7 @@ module burst_ctrl (
       drain_start   <= drain_go;
       drain_reading <= drain_go || (drain_reading && !drain_read_done);
       drains        <= drains_next;
-      drain_active  <= drains_next != 2'd0;
+      drain_active  <= drains_next != 3'd0;
       if (drain_go) begin
         drain_rev     <= !drain_rev;
         drain_length  <= rev_length[!drain_rev];

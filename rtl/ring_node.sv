@@ -167,7 +167,8 @@ module ring_node #(
     end
   end
 
-  // After reset every word is dropped up to the next header.
+  // A frame is two words: after reset and after the data word of every
+  // frame, each word is dropped up to the next header.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       frame_state      <= FRAME_DROP;
@@ -188,7 +189,7 @@ module ring_node #(
           end else begin
             frame_state <= FRAME_FORWARD;
           end
-        end else if (frame_state == FRAME_OWN) begin
+        end else begin
           frame_state <= FRAME_DROP;
         end
       end

@@ -1203,8 +1203,8 @@ of the synthesis of this RTL, and the size check is judged on it. The flow's
 synthesis of the frozen RTL gives 104,115 logic cells, buffers and ties
 aside. Four trellis states is the smallest state count that the requirements
 accept, so the first estimate of 33,000 cells was corrected at RTL freeze and
-the planned size of the block is 105,000 cells. The size limit is twice the
-planned size, 210,000 cells.
+the planned size of the block is 105,000 cells. The size limit is 1.5 times
+the planned size, 157,500 logic cells.
 
 ``STATES`` (default 4) is the only sizing parameter, and only 4 is built. At 8
 states both recursions would more than double and a metric word would need a

@@ -7,7 +7,7 @@ kit   = "ihp-sg13g2"
 # The frozen RTL synthesises to 104,115 logic cells at four trellis states,
 # the smallest state count accepted, so the planned size was corrected at
 # RTL freeze from the first estimate of 33,000 to 105,000 cells.
-cells = 210000           # ceiling: twice the planned size
+cells = 105000           # planned size; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 2          # static drop on each supply net

@@ -36,6 +36,11 @@ CHANGED = re.compile(r"^CHANGED memory=(\d+) address=(\d+) phase=\s*(\w+) was=(\
 # Two bursts of the bench, one a pair of buffers
 BURSTS = 2
 
+# test_mode reaches the logic through its port buffer
+MAX_FANOUT = 8
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+TEST_MODE_PIN = re.compile(r"\.(\w+)\s*\(\s*test_mode\s*\)")
+
 
 class Failure(Exception):
     pass
@@ -141,6 +146,25 @@ def check_netlist(path, chains):
     return len(unlisted) - sum(len(chain) for chain in chains), memories
 
 
+def check_test_mode(path):
+    """The test_mode port net drives its buffer and antenna diodes only.
+
+    Returns the count of antenna diodes on it.
+    """
+    loads = []
+    for match in STATEMENT.finditer(path.read_text()):
+        for pin in TEST_MODE_PIN.finditer(match.group(3)):
+            loads.append((match.group(1), unescape(match.group(2).lstrip("\\")), pin.group(1)))
+    logic = [load for load in loads if load[0] != "sg13g2_antennanp"]
+    if len(logic) != 1 or not logic[0][0].startswith("sg13g2_buf_") or logic[0][2] != "A":
+        named = ", ".join(f"{name}/{pin} ({cell})" for cell, name, pin in logic[:3])
+        raise Failure(f"the test_mode port net drives {len(logic)} loads besides antenna diodes, not its "
+                      f"port buffer alone (first {named or 'none'})")
+    if len(loads) > MAX_FANOUT:
+        raise Failure(f"the test_mode port net has a fanout of {len(loads)}, above {MAX_FANOUT}")
+    return len(loads) - 1
+
+
 def write_header(path, chains, ring_chains, memories):
     lengths = [len(chain) for chain in chains]
     starts = [sum(lengths[:chain]) for chain in range(CHAINS)]
@@ -203,6 +227,7 @@ def main():
     try:
         chains, ring_chains = read_report(arguments.report)
         unchained, memories = check_netlist(arguments.netlist, chains)
+        diodes = check_test_mode(arguments.netlist)
         write_header(work / "scan_chains.svh", chains, ring_chains, memories)
 
         image = work / "scan_flush.vvp"
@@ -280,7 +305,8 @@ def main():
                f"lengths {min(lengths)} to {max(lengths)}, {flops} flops; {pattern} bits a chain with runs "
                f"of {zeros} zeros and {ones} ones; {MEMORIES} SRAMs of {depth} words preloaded, {written} "
                f"words of each written through its port by {bursts} bursts ({unknown} unknown), read back "
-               f"from the models' arrays; netlist {arguments.netlist}")
+               f"from the models' arrays; test_mode port net on its buffer and {diodes} antenna diodes; "
+               f"netlist {arguments.netlist}")
     for problem in problems:
         print(f"  {problem}")
     if problems:

@@ -364,6 +364,7 @@ module snowfinch_det_tb;
   longint burst_t       [MAX_EPOCH];
   longint burst_seen    [MAX_EPOCH];
   longint burst_stalls  [MAX_EPOCH];
+  int     burst_carrier [MAX_EPOCH];
   longint bound_f       [MAX_EPOCH];
   longint bound_b       [MAX_EPOCH];
   longint bound_first   [MAX_EPOCH];
@@ -484,6 +485,7 @@ module snowfinch_det_tb;
     burst_t[k]       = NEVER;
     burst_seen[k]    = NEVER;
     burst_stalls[k]  = 0;
+    burst_carrier[k] = -1;
     epoch_pushed++;
   endtask
 
@@ -491,6 +493,17 @@ module snowfinch_det_tb;
     if (case_out_count(c) > 0)
       push_expect(c);
     send_words(c, 0, case_smp_count(c));
+  endtask
+
+  // case c with its smp_first word on another carrier
+  task automatic send_case_carrier(input int c, input logic [5:0] carrier);
+    logic [31:0] word;
+    push_expect(c);
+    burst_carrier[epoch_pushed - 1] = carrier;
+    word = sample_mem[case_smp_start(c)];
+    align_core();
+    drive_sample({word[31:30], carrier, word[23:0]});
+    send_words(c, 1, case_smp_count(c));
   endtask
 
   task automatic send_case_alt(input int c0, input int c1, input int c2 = -1);
@@ -615,6 +628,8 @@ module snowfinch_det_tb;
     text   = "";
     for (int a = 0; a < burst_alts[k]; a++) begin
       expected = llr_mem[case_out_start(burst_alt[k][a]) + llr_index];
+      if (burst_carrier[k] >= 0)
+        expected[17:12] = 6'(burst_carrier[k]);
       if (actual != {expected[18], expected[19], expected[17:12], expected[11:0], 1'b1}) begin
         if (llr_alive[a])
           text = {text, $sformatf(" [case %0d: first %0b last %0b carrier %02h data %03h]",
@@ -1435,6 +1450,28 @@ module snowfinch_det_tb;
   endtask
 
   task automatic run_stalls();
+    int single;
+
+    // four one-symbol bursts queued behind a stalled LLR port
+    single = -1;
+    for (int c = case_count - 1; c >= 0; c--)
+      if (case_out_count(c) == 1)
+        single = c;
+    if (single < 0)
+      fail("bench: no one-symbol case");
+    llr_ready_mode = READY_LOW;
+    for (int i = 0; i < 4; i++)
+      send_case_carrier(single, 6'(10 + i));
+    while (core_cycle < burst_t[0] + 2000)
+      @(posedge core_clk);
+    #(DRIVE_NS);
+    if (epoch_filled != 4 || burst_seen[0] == NEVER || epoch_drained != 0)
+      fail("bench: the one-symbol bursts are not all held behind llr_ready");
+    llr_ready_mode = READY_HIGH;
+    wait_drained("one-symbol bursts", 200);
+    wait_ring(SNAPSHOT_AGE + 4);
+    ring_expect(REG_BURSTS, 16'd4, "BURSTS after the one-symbol bursts");
+
     smp_gap_percent  = 35;
     llr_ready_mode   = READY_RANDOM;
     ring_gap_percent = 30;
@@ -1456,7 +1493,7 @@ module snowfinch_det_tb;
     llr_ready_mode = READY_HIGH;
     ring_ready_mode = READY_HIGH;
     wait_ring(40);
-    ring_expect(REG_BURSTS, 16'(case_count), "drained bursts");
+    ring_expect(REG_BURSTS, 16'(case_count + 4), "drained bursts");
     ring_expect(REG_DROPPED, 16'h0000, "dropped bursts");
   endtask
 
@@ -1557,6 +1594,20 @@ module snowfinch_det_tb;
     commit();
     wait_commit_idle("after a cut write");
     check_readback(0, 1'b0, "after a cut write");
+
+    // a data word after a frame for another node is discarded
+    ring_acquire();
+    rx_push(RX_FORWARD, 1'b1, header(4'h5, 2'd1, 8'h12), 0, ring_sent);
+    rx_push(RX_FORWARD, 1'b0, 16'hA5A5, 0, ring_sent + 1);
+    ring_word(1'b1, header(4'h5, 2'd1, 8'h12));
+    ring_word(1'b0, 16'hA5A5);
+    ring_word(1'b0, 16'h1234);
+    rx_push(RX_FORWARD, 1'b1, header(4'h6, 2'd0, 8'h34), 0, ring_sent);
+    rx_push(RX_FORWARD, 1'b0, 16'h5678, 0, ring_sent + 1);
+    ring_word(1'b1, header(4'h6, 2'd0, 8'h34));
+    ring_word(1'b0, 16'h5678);
+    ring_release();
+    count_ring_frames_forwarded += 2;
 
     // data words after a complete frame are discarded
     ring_acquire();

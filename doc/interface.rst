@@ -186,12 +186,14 @@ Handshakes
 
 ``ring_in_ready`` comes from a flop. It is low while ``ring_rst_n`` is low
 and up to the second rising edge of ``ring_clk`` after the release (section 6).
-From the third edge on it is high whenever ``ring_out_ready`` has been high for
-the previous 2 cycles, except that it can be low for one cycle within 4 cycles
-after the data word of each read request for this node is accepted, while the
-response is put into the stream. ``ring_out_ready`` goes only to flops through a two-entry
-skid buffer. With ``ring_out_ready`` high, each word leaves at most 8
-``ring_clk`` cycles after it was accepted.
+From the third edge on it is high at every rising edge at which
+``ring_out_ready`` was high at the two rising edges before it, except that it
+can be low for one cycle for each read request for this node, between the
+acceptance of its data word and the later of the fourth cycle after it and the
+output of the response's data word. ``ring_out_ready`` goes only to flops
+through a two-entry skid buffer. With ``ring_out_ready`` high, each word leaves
+at most 8 ``ring_clk`` cycles after it was accepted, and the words of a read
+response at most 8 cycles after the request's data word.
 
 Registers
 ---------
@@ -207,7 +209,8 @@ Address            Name           Access  Contents                              
                                           bit 2 CORE_VALID
 0x03               DETECTOR       RW      bits 1:0 ref_shift, bits 6:4 llr_shift             0022
 0x04               DROPPED        RO      dropped bursts, saturating at FFFF                 0000
-0x05               BURSTS         RO      drained bursts, wrapping                           0000
+0x05               BURSTS         RO      bursts whose llr_last word has been accepted,      0000
+                                          wrapping
 0x20 + 8i + t      TAP_i_t        RW      bits 7:0 tap c_i[t], i = 0..2, t = 0..7,           below
                                           sign-extended to 16 bits on read
 other                                     reads 0 (op 2), writes ignored
@@ -235,7 +238,8 @@ The access rules are the following.
 - Writes to read-only or unmapped addresses are consumed and ignored. A
   write of CONTROL with bit 0 at 0 does nothing.
 - The snapshot returned by a read was loaded by the core at most 16
-  ``ring_clk`` cycles before the read, while neither domain is in reset.
+  ``ring_clk`` cycles before the read's header is accepted, while neither
+  domain is in reset and ``core_clk`` runs.
 
 Configuration commit
 ====================
@@ -267,8 +271,10 @@ Each reset clears its own domain only and lasts at least 200 ns. Each is
 released through a two-flop synchroniser of its own clock, so no flop of the
 domain leaves its reset state before the third rising edge of that clock after
 the release. A release within the recovery time of the synchroniser's first
-flop may count from the next edge instead. The effect of each reset at the
-ports, and what the first access after it gets, is given below.
+flop may count from the next edge instead. In either mode, either clock can be
+held low for any time. The other domain runs on, and a crossing waits for the
+held side. The effect of each reset at the ports, and what the first access
+after it gets, is given below.
 
 ==============  ====================================================  ====================================================
 Reset           In mid-transfer                                       First access after the release
@@ -352,15 +358,15 @@ With ``test_mode`` at 1 and ``scan_en`` at 0, as in the capture cycles of a
 scan test, the logic runs as in function mode except in the two ways below.
 
 - Each reset synchroniser passes its port reset straight through, so a reset
-  takes effect and ends with its port, without a clock edge. ``smp_ready`` can
-  then rise at the first rising edge of ``core_clk`` after the release. The
-  effects of section 6 are unchanged, also for a reset given while its clock
-  is held low.
+  takes effect and ends with its port, without a clock edge. ``smp_ready``
+  and ``ring_in_ready`` rise at the first rising edge of their clock after
+  the release. The effects of section 6 are unchanged, also for a reset given
+  while its clock is held low.
 - No SRAM is read or written, because MEN is held low. Every memory keeps its
   contents, and a read returns stale data.
 
-Either clock can be held low for any time. The other domain runs on, and a
-crossing waits for the held side.
+``test_mode`` must not change between the release of a reset and the third
+rising edge of its clock after it.
 
 The memories have no reset, so a core reset leaves their contents too. The
 pairs are taken in turn, pair 0 by the first burst after a core reset

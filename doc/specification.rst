@@ -84,9 +84,11 @@ Forward             the next forward pass can start at most N + 13 cycles after
                     this one started
 Backward            the next backward pass can start at most N + 13 cycles after
                     this one started
-Drain               ``llr_first`` is presented at most 4 cycles after the drain
-                    starts. The next drain can start in the cycle after the
-                    ``llr_last`` word is accepted
+Drain               a drain can start once the previous burst's last word has
+                    been read from its bank, and no later than the cycle after
+                    that burst's ``llr_last`` word is accepted. ``llr_first``
+                    is presented at most 4 cycles after the later of the
+                    drain's start and that cycle
 Fill to forward     a forward pass is delayed at most 2 cycles after the
                     ``smp_last`` word of its burst is accepted
 ==================  ================================================================
@@ -568,7 +570,7 @@ counts every factor and every slice that it clips.
 Quantity                     Width       Bound
 ===========================  ==========  ====================================================
 sample part                  6           -32 to 31
-tap                          8           -127 to 127 (default peak 127)
+tap                          8           -128 to 127 (default peak 127)
 filter sum u_i part          17          8 x 128 x 32
 z part                       10          saturated to 511 (default taps: below 350)
 y, yb part                   12          3 x 511 = 1,533
@@ -774,7 +776,8 @@ Clock          Domain                    func        shift
 ``ring_clk``   register ring node        40 ns       40 ns
 =============  ========================  ==========  ==========
 
-Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. Each unit
+In func mode each clock runs at its rated frequency within 1%, at any phase to
+the other. Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. Each unit
 has its own clock gate, enabled from flops only: ``mf_bank`` and ``fwd_rec``
 by the forward pass, ``bwd_rec`` and ``llr_unit`` by the backward pass and
 ``llr_out`` by the drain. Every gate's test enable is ``scan_en``.
@@ -804,8 +807,8 @@ Reset           Effect
                 next ``ring_in_first``. The core domain runs on unchanged
 ==============  ==============================================================
 
-The minimum length of each reset is 200 ns, which is 5 ``ring_clk`` periods
-and 24 ``core_clk`` periods. It covers the ring side seeing a core reset
+The length of each reset is at least 200 ns, and at least 5 ``ring_clk``
+periods and 24 ``core_clk`` periods. It covers the ring side seeing a core reset
 through its two-flop synchroniser, so that CORE_VALID is cleared, and both
 four-phase handshakes returning to idle.
 
@@ -851,7 +854,8 @@ Address            Name           Access  Contents                              
                                           bit 2 CORE_VALID
 0x03               DETECTOR       RW      bits 1:0 ref_shift, bits 6:4 llr_shift             0022
 0x04               DROPPED        RO      dropped-burst count (saturating)                   0000
-0x05               BURSTS         RO      drained-burst count (wrapping)                     0000
+0x05               BURSTS         RO      bursts whose llr_last word has been accepted,      0000
+                                          wrapping
 0x20 + 8i + t      TAP_i_t        RW      bits 7:0 tap c_i[t], sign-extended on read         section 4.9
 other                                     reads 0, writes ignored
 =================  =============  ======  =================================================  ==========

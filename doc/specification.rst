@@ -726,20 +726,23 @@ scale (k = 3)                                        from symbols 0 and 511, the
 
 The exhaustive detector searches all 4,096 sequences of a 6-symbol window
 inside a long burst with the metric | sum over n and i of u_i(n) conj(b_i(n)) |
-in floating point, and decides the middle two symbols. The model's symbol error
-rate on the same symbols is listed beside it.
+in floating point, and decides the middle two symbols of each of 18 windows a
+burst. The model's symbol error rate on the same symbols is listed beside it.
+Each row counts 1,000 bursts, 36,000 symbols (``python3 -m model.checks
+exhaustive 1000``). The model check (e) repeats the comparison on 12 bursts.
 
 ==========  ==============  =========
 Es/N0 (dB)  Exhaustive SER  Model SER
 ==========  ==============  =========
 noise free  0               0
-6           0.213           0.234
-10          0.069           0.046
-14          0.016           0.014
+6           0.248           0.245
+10          0.079           0.069
+14          0.011           0.015
 ==========  ==============  =========
 
-At 10 and 14 dB the model's rate is below that of the window detector, which
-sees only six symbols.
+At 6 and 10 dB the model's rate is at or below that of the window detector,
+which sees only six symbols. At 14 dB it is 1.4 times the window detector's
+rate.
 
 Noise is complex white Gaussian noise at the sample rate 2/T, so each part
 has variance A^2 / (Es/N0) for an amplitude of A LSB.

@@ -404,18 +404,23 @@ def exhaustive_ser(es_n0_db, bursts, rng, rotations):
     return exhaustive_errors / count, model_errors / count
 
 
-def check_e(report):
+def exhaustive_table(bursts):
     print(f"(e) exhaustive noncoherent detector over windows of {SHORT} symbols ({4 ** SHORT} sequences)"
-          f" inside 512-symbol bursts, symbols {DECIDED} of each window")
+          f" inside 512-symbol bursts, symbols {DECIDED} of each window, {bursts} bursts a row")
     rng = np.random.default_rng(501)
     rows = []
     for es_n0_db in (None, 6.0, 10.0, 14.0):
-        exhaustive, model = exhaustive_ser(es_n0_db, 12, rng, detector.ROTATIONS)
+        exhaustive, model = exhaustive_ser(es_n0_db, bursts, rng, detector.ROTATIONS)
         rows.append((es_n0_db, exhaustive, model))
     print("    Es/N0 (dB)   exhaustive SER   model SER")
     for es_n0_db, exhaustive, model in rows:
         label = "noise free" if es_n0_db is None else f"{es_n0_db:.1f}"
         print(f"    {label:>10}   {exhaustive:14.4f}   {model:9.4f}")
+    return rows
+
+
+def check_e(report):
+    rows = exhaustive_table(12)
     noise_free_ok = rows[0][1] == 0.0
     bounded = all(model <= 3 * exhaustive + 0.02 for _, exhaustive, model in rows[1:])
     falling = rows[1][2] > rows[2][2] > rows[3][2]
@@ -576,6 +581,9 @@ def startup(bursts):
 def main():
     if sys.argv[1:2] == ["startup"]:
         startup(int(sys.argv[2]) if len(sys.argv) > 2 else 200)
+        return 0
+    if sys.argv[1:2] == ["exhaustive"]:
+        exhaustive_table(int(sys.argv[2]) if len(sys.argv) > 2 else 12)
         return 0
     report = Report()
     check_a(report)

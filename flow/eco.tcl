@@ -29,16 +29,16 @@ dict for {layer adjustment} $route_adjustment {
 # Before: extracted timing, and each net's pins and each cell's place
 # ------------------------------------------------------------------
 
-# Global routes first, so that a net that the repair adds or changes is
-# timed on its global route. With the SPEF alone the repair timed such
-# nets by wire load models: the first ECO on the 532c79c database put a
-# buf_1 on a 0.21 pF net that it saw as short, and the extracted WNS
-# came out at -0.880 ns where the repair had reached +0.030 ns. The
-# extracted parasitics then replace the estimates of every routed net.
+# The repair times the nets that it changes on placement estimates, and
+# every other net on its extracted parasitics. The global router stays
+# closed until the repair ends. With global-route estimates and an
+# incremental session open its edge usage wrapped to 65535 in the setup
+# repair (GRT-0229), and with placement estimates the open session
+# stopped on the removal of the chain buffers (GRT-0703). With the SPEF
+# alone the repair timed changed nets by wire load models and put a
+# buf_1 on a 0.21 pF net that it saw as short.
 remove_fillers
-global_route
-global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_antenna_$corner.spef
 }
@@ -125,12 +125,12 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched_cells] cells new, moved or resized; wires of $destroyed nets removed"
 
-# The touched nets are routed again around the SRAM strips' ends, where
-# the channels are full: on the base database of 91f5fa5 (2,444 nets) the incremental
-# global route stopped on overflow there (GRT-0116). Detailed routing
-# resolves what overflow is left, and its violation count is the check.
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/5_4_eco_congestion.rpt
+# A whole global route gives the guides of the touched nets. Around the
+# SRAM strips' ends the channels are full, and an incremental route of
+# 2,444 nets stopped on overflow there (GRT-0116), so congestion is
+# allowed. Detailed routing resolves what overflow is left, and its
+# violation count is the check.
+global_route -allow_congestion -congestion_report_file $build/reports/5_4_eco_congestion.rpt
 
 # ------------------------------------------------------------------
 # Fill, route, antennas

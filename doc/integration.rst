@@ -269,7 +269,18 @@ flush without the SRAM words) and on revision B's netlist of fb35dea
 Not signed off
 ==============
 
-Nothing of either revision is open in ``signoff/pending``. Both revisions
+The figures of this document and the views in ``views/`` are those of the
+layout of the RTL before c87d8b3, whose LLR port can hang after short
+bursts behind a stalled port and whose ring node forwards a stray word
+after a frame for another node; that layout and its release 1.0 must not
+be used. The layout of the mended RTL (``make signoff`` at 168b453, run
+record "Layout of the mended RTL") is not signed off: the base misses
+setup by 0.164 ns at the slow corner in func mode and slew at six
+tap-register inputs, both open in ``signoff/pending``. Its views are
+built by ``make views`` and ``make revb-views`` but not yet handed off.
+The paragraph below is of the earlier layout.
+
+On the earlier layout nothing of either revision was open. Both revisions
 passed ``signoff run --release`` (release 1.0, run record "Release runs"),
 which runs every check but leaves the kit's extra DRC rules out at this
 size. The plain sign-off runs, which include those rules, passed every

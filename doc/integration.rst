@@ -218,8 +218,8 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asynchronous and
 independent: each clears its own domain only, and there is no required order
-between them. Each must stay low for at least 200 ns (24 ``core_clk`` and 5
-``ring_clk`` periods). Each is released through a two-flop synchroniser of
+between them. Each must stay low for at least 200 ns, and at least 5
+``ring_clk`` periods and 24 ``core_clk`` periods. Each is released through a two-flop synchroniser of
 its own clock, so no flop of the domain leaves reset before the third rising
 edge of its clock after the release. Asserting both gives the state after
 power-up. The effects at the ports are in the interface document,

@@ -267,7 +267,8 @@ The rules that a testbench can check are the following.
 Resets
 ======
 
-Each reset clears its own domain only and lasts at least 200 ns. Each is
+Each reset clears its own domain only and lasts at least 200 ns, and at least
+5 ``ring_clk`` periods and 24 ``core_clk`` periods. Each is
 released through a two-flop synchroniser of its own clock, so no flop of the
 domain leaves its reset state before the third rising edge of that clock after
 the release. A release within the recovery time of the synchroniser's first

@@ -10,6 +10,7 @@ reached.
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 168b453    make signoff, base sign-off    -0.164    -0.975       +0.082    n/a       0      1,749,784   Layout of the mended RTL
+168b453    make signoff, revB sign-off    -0.164    -0.975       +0.082    n/a       0      1,749,784   Layout of the mended RTL
 168b453    global route (base)            -1.152    -484.6       +0.033    0         n/a    1,736,404   Layout of the mended RTL
 c87d8b3    timing ECO (base), failed      -0.776    -64.8        n/a       GRT-0229  n/a    n/a         Layout of the mended RTL
 41ee58a    make signoff, clone, to GDS    n/a       n/a          n/a       n/a       0      1,729,684   Sign-off of both revisions

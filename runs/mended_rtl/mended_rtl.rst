@@ -127,6 +127,14 @@ buffer on the net. The own checks of both revisions passed: clock tree
 flush (the ``test_mode`` port net on its buffer and one antenna diode),
 reset, TopMetal2 and floorplan (utilisation 50.5%).
 
+Revision B's sign-off run followed on its ECO database and ended at
+10:50. It failed the same two checks with the same figures (setup
+-0.16417 ns at the same endpoint, 13 endpoints; the same six slew pins),
+since the ECO left the base's failing paths and nets as they were, and
+passed its other 28, the frozen items of the base, DRC and LVS among them.
+``check-revb-changes`` passed its 12 frozen items with 0 of the base's
+134,431 placed cells added or moved. ``make signoff`` returned 2.
+
 The buffered ``test_mode`` net drives 31 loads in the hand-off netlist,
 the 16 scan-output gates among them, against the fanout limit of 8. Sign-off
 reads no fanout miss on it, since ``test_mode`` is constant under case
@@ -192,6 +200,4 @@ stronger cell in the touch-up stage (a buffer beside the driver), and a
 skew cap that shortens a chain's first stage to fit the window instead of
 taking it out, with the last two endpoints still to be closed. The figures
 of this section rest on lumped loads, not on a routed and extracted
-database. Revision B's sign-off run on the new ECO database had not ended
-when this record was written. No release run was made on the new
-databases.
+database. No release run was made on the new databases.

@@ -36,10 +36,11 @@ CHANGED = re.compile(r"^CHANGED memory=(\d+) address=(\d+) phase=\s*(\w+) was=(\
 # Two bursts of the bench, one a pair of buffers
 BURSTS = 2
 
-# test_mode reaches the logic through its port buffer
+# test_mode reaches the logic through its port buffer and a buffer tree,
+# within the fanout limit (set_max_fanout 8, the cells' own limit too)
 MAX_FANOUT = 8
 STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
-TEST_MODE_PIN = re.compile(r"\.(\w+)\s*\(\s*test_mode\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
 
 class Failure(Exception):
@@ -147,22 +148,59 @@ def check_netlist(path, chains):
 
 
 def check_test_mode(path):
-    """The test_mode port net drives its buffer and antenna diodes only.
+    """test_mode reaches its loads through its port buffer and a tree of
+    buffers, and no net of it drives more than MAX_FANOUT pins.
 
-    Returns the count of antenna diodes on it.
+    The port net drives its buffer and antenna diodes only. From the
+    buffer's output every net is followed through the buffers that it
+    drives; each net's fanout counts every pin on it but its driver's
+    output, antenna diodes included. Returns (nets, buffers, largest
+    fanout, loads that are neither buffers of the tree nor diodes).
     """
-    loads = []
+    nets = {}
     for match in STATEMENT.finditer(path.read_text()):
-        for pin in TEST_MODE_PIN.finditer(match.group(3)):
-            loads.append((match.group(1), unescape(match.group(2).lstrip("\\")), pin.group(1)))
+        cell, name = match.group(1), unescape(match.group(2).lstrip("\\"))
+        for pin in CONNECTION.finditer(match.group(3)):
+            net = pin.group(2).strip()
+            if net:
+                nets.setdefault(net, []).append((cell, name, pin.group(1)))
+    loads = nets.get("test_mode", [])
     logic = [load for load in loads if load[0] != "sg13g2_antennanp"]
     if len(logic) != 1 or not logic[0][0].startswith("sg13g2_buf_") or logic[0][2] != "A":
         named = ", ".join(f"{name}/{pin} ({cell})" for cell, name, pin in logic[:3])
         raise Failure(f"the test_mode port net drives {len(logic)} loads besides antenna diodes, not its "
                       f"port buffer alone (first {named or 'none'})")
-    if len(loads) > MAX_FANOUT:
-        raise Failure(f"the test_mode port net has a fanout of {len(loads)}, above {MAX_FANOUT}")
-    return len(loads) - 1
+    outputs = {}
+    for net, pins in nets.items():
+        for cell, name, pin in pins:
+            if cell.startswith("sg13g2_buf_") and pin == "X":
+                outputs[name] = net
+    largest, count, buffers, ends = 0, 0, 0, 0
+    queue = [("test_mode", None)]
+    seen = set()
+    while queue:
+        net, driver = queue.pop()
+        if net in seen:
+            raise Failure(f"the test_mode tree reaches net {net} twice")
+        seen.add(net)
+        count += 1
+        net_loads = [load for load in nets.get(net, []) if load[1] != driver]
+        if len(net_loads) > MAX_FANOUT:
+            named = ", ".join(f"{name}/{pin}" for _, name, pin in net_loads[:3])
+            raise Failure(f"test_mode net {net} has a fanout of {len(net_loads)}, above {MAX_FANOUT} "
+                          f"(first {named})")
+        largest = max(largest, len(net_loads))
+        for cell, name, pin in net_loads:
+            if cell.startswith("sg13g2_buf_") and pin == "A":
+                if name not in outputs:
+                    raise Failure(f"buffer {name} on test_mode net {net} drives no net")
+                buffers += 1
+                queue.append((outputs[name], name))
+            elif cell != "sg13g2_antennanp":
+                ends += 1
+    if ends == 0:
+        raise Failure("the test_mode tree reaches no logic")
+    return count, buffers, largest, ends
 
 
 def write_header(path, chains, ring_chains, memories):
@@ -227,7 +265,7 @@ def main():
     try:
         chains, ring_chains = read_report(arguments.report)
         unchained, memories = check_netlist(arguments.netlist, chains)
-        diodes = check_test_mode(arguments.netlist)
+        tree = check_test_mode(arguments.netlist)
         write_header(work / "scan_chains.svh", chains, ring_chains, memories)
 
         image = work / "scan_flush.vvp"
@@ -305,7 +343,8 @@ def main():
                f"lengths {min(lengths)} to {max(lengths)}, {flops} flops; {pattern} bits a chain with runs "
                f"of {zeros} zeros and {ones} ones; {MEMORIES} SRAMs of {depth} words preloaded, {written} "
                f"words of each written through its port by {bursts} bursts ({unknown} unknown), read back "
-               f"from the models' arrays; test_mode port net on its buffer and {diodes} antenna diodes; "
+               f"from the models' arrays; test_mode from its port buffer over {tree[0]} nets and {tree[1]} "
+               f"buffers to {tree[3]} loads, fanout at most {tree[2]}; "
                f"netlist {arguments.netlist}")
     for problem in problems:
         print(f"  {problem}")

@@ -28,12 +28,14 @@ CHECKS_TCL  := openroad -no_init -no_splash -exit -threads $(THREADS)
         check-topmetal2 check-topmetal2-broken \
         check-clock-tree check-clock-tree-broken \
         check-scan check-scan-broken check-scan-sram-broken check-scan-test-mode-broken \
+        check-scan-test-mode-fanout-broken \
         check-floorplan check-floorplan-broken
 
 checks: check-reset check-topmetal2 check-clock-tree check-scan check-floorplan
 
 checks-broken: check-reset-broken check-topmetal2-broken check-clock-tree-broken check-scan-broken \
-               check-scan-sram-broken check-scan-test-mode-broken check-floorplan-broken
+               check-scan-sram-broken check-scan-test-mode-broken check-scan-test-mode-fanout-broken \
+               check-floorplan-broken
 
 # ------------------------------------------------------------------
 # Control outputs after reset, four-state
@@ -172,6 +174,19 @@ check-scan-test-mode-broken:
 	$(EXPECT_FAIL) check-scan "test_mode port net drives 2 loads besides antenna diodes" -- \
 	    python3 scripts/check_scan.py --netlist $(SCAN_TEST_MODE_BROKEN)/snowfinch_det.v --report $(SCAN_REPORT) \
 	    --work $(SCAN_TEST_MODE_BROKEN)
+
+# Bad input: a copy of the netlist in which every load of the test_mode
+# buffer tree hangs on the port buffer's output net again.
+SCAN_TEST_MODE_FANOUT_BROKEN := $(CHECKS_DIR)/scan_test_mode_fanout_broken
+
+check-scan-test-mode-fanout-broken:
+	rm -rf $(SCAN_TEST_MODE_FANOUT_BROKEN)
+	mkdir -p $(SCAN_TEST_MODE_FANOUT_BROKEN)
+	python3 tests/test_mode_fanout_broken_netlist.py $(FINAL_NETLIST_SCAN) \
+	    $(SCAN_TEST_MODE_FANOUT_BROKEN)/snowfinch_det.v
+	$(EXPECT_FAIL) check-scan "has a fanout of" "above 8" -- \
+	    python3 scripts/check_scan.py --netlist $(SCAN_TEST_MODE_FANOUT_BROKEN)/snowfinch_det.v \
+	    --report $(SCAN_REPORT) --work $(SCAN_TEST_MODE_FANOUT_BROKEN)
 
 # Bad input: a copy of the netlist in which A_MEN of one SRAM takes the
 # net of its A_WEN, which test_mode does not gate, so that the memory is

@@ -7,7 +7,8 @@
 # SRAM clocks up the tree, strengthens drivers near their capacitance
 # limit, delays the clocks of failing capture registers with slack after
 # them (useful skew), delays hold endpoints, puts antenna diodes
-# where the ECO's antenna report asks for them and adds the rail via
+# where the ECO's antenna report asks for them, distributes test_mode
+# through a buffer tree and adds the rail via
 # stacks that the grid lacks (edit_fixes.tcl), on the ECO's routed
 # database with its own extraction. Only the new and resized cells are
 # placed; the nets that changed lose their wires and are routed again.
@@ -96,6 +97,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Diodes at the pins that the ECO's own antenna check named
 set antenna_nets [add_pin_diodes $build/reports/5_4_eco_antennas.rpt $antenna_diode $eco_diode_ratio_step]
 puts "eco: diodes on [llength $antenna_nets] nets"
+
+# test_mode through a buffer tree, now that the scan-output gates are on it
+distribute_test_mode $eco_test_mode_fanout $eco_test_mode_buffer
 
 # Only the new and resized cells move: every other cell is locked while
 # the placer makes their places legal.

@@ -6,11 +6,13 @@
 # of the ECO's database; the nets it routes again come out with other
 # loads and slews. This stage reads the edit stage's database with its
 # own extraction and repairs what is left: slew at SRAM inputs and loads
-# near a capacitance limit with stronger cells (edit_fixes.tcl); the
+# near a capacitance limit with stronger cells (edit_fixes.tcl); outputs
+# over a slew limit with a buffer beside them; the
 # clock window of the own clock-tree check, by far clock buffers moved to
 # a nearer sibling of their driver, useful skew taken back to the latest
 # clock of the tree and early sinks given stages of their own; setup
-# with stronger cells on the failing paths (touch_fixes.tcl); and hold
+# with stronger cells on the failing paths (touch_fixes.tcl) and with
+# useful skew inside the window (edit_fixes.tcl); and hold
 # at the fast corner with delay cells. Only the new and resized cells
 # are placed, and only the nets that changed are routed again.
 
@@ -88,6 +90,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/5_5_edit_$corner.spef
 }
 
+# After the extraction is read again, so that the long nets keep their
+# extracted wire as a lumped load from here on
+puts "touch: [buffer_slow_drivers $touch_slew_limit $touch_slew_buffer] slow outputs buffered"
+
 # Ceiling: the latest clock outside the skew stages; floor below it
 set ceiling 0
 foreach entry [core_clock_sinks] {
@@ -99,7 +105,8 @@ foreach entry [core_clock_sinks] {
 }
 set floor [expr {$ceiling - ($touch_skew_limit - $touch_skew_margin)}]
 puts [format "touch: clock window %.3f to %.3f ns" $floor $ceiling]
-puts "touch: [cap_skew_chains $ceiling] skew stages taken out"
+lassign [cap_skew_chains $ceiling [list $eco_skew_buffer sg13g2_buf_1]] removed trimmed
+puts "touch: $trimmed skew stages given a faster cell, $removed taken out"
 report_clock_window "after the skew stages"
 
 lassign [lift_early_clocks $floor $ceiling $touch_lift_out_margin $touch_lift_hold_margin \
@@ -113,6 +120,31 @@ set sized [upsize_failing_paths $touch_size_target $touch_size_rounds $touch_siz
 puts "touch: [llength $sized] cells on failing paths made stronger"
 set resized [concat $resized $sized]
 report_worst_paths "after the sizing"
+
+# Useful skew inside the window for the capture registers still under
+# the edit stage's target, as in the edit stage: delay_capture_clocks
+# keeps every register clock at or below the latest that it reads, now
+# the window's ceiling. On the layout of the mended RTL the paths from
+# u_mf_bank.u_index[0] to v_re[13] and v_re[47] (-0.058 and -0.038 ns at
+# sign-off) had gained no skew in the edit stage, where they had read
+# above the target, and the sizing above had found no stronger cell
+# that helped them.
+foreach inst [$block getInsts] {
+    if {[regexp {^eco_skew_([0-9]+)$} [$inst getName] -> number] && $number > $::eco_skew_count} {
+        set ::eco_skew_count $number
+    }
+}
+lassign [delay_capture_clocks $eco_skew_target $eco_skew_out_margin $eco_skew_hold_margin \
+             $eco_skew_stages $eco_skew_buffer $eco_skew_delay_cell] skewed skew_stages
+puts "touch: clocks of $skewed registers delayed by $skew_stages buffer stages"
+report_clock_window "after the skew"
+report_worst_paths "after the skew"
+
+set advanced [advance_launch_clocks $eco_skew_target $touch_launch_setup_margin \
+                  $touch_launch_hold_margin $floor $eco_clock_fanout]
+puts "touch: $advanced launch clocks taken one stage earlier"
+report_clock_window "after the launch clocks"
+report_worst_paths "after the launch clocks"
 
 # The edit stage's delay cells hold the names eco_hold_1 and up, and
 # a name in use makes no cell: count on from the highest.

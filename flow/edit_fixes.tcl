@@ -223,6 +223,127 @@ proc gate_scan_outputs {gate_master_name} {
     return $gated
 }
 
+# test_mode reaches its loads through a tree of buffers in which no net
+# drives more than max_loads pins, so that every net of it keeps the
+# fanout limit of 8 with room for the antenna diodes that the routing
+# stages may add. The antenna diodes on the buffered net are taken off,
+# since its wires are routed again and the antenna rounds after routing
+# judge the new nets. The loads are split in two along the longer side
+# of their bounding box until each part has max_loads pins or fewer;
+# each part gets a buffer at the load nearest its centre (the placer
+# makes the place legal), and the buffers' inputs are split again in the
+# same way until the port buffer drives max_loads pins or fewer. Run
+# after every edit that adds a load to the net (gate_scan_outputs).
+# Returns the number of buffers added.
+proc split_sinks {sinks max_loads} {
+    if {[llength $sinks] <= $max_loads} {
+        return [list $sinks]
+    }
+    set xs [lmap entry $sinks {lindex $entry 1}]
+    set ys [lmap entry $sinks {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+                   [split_sinks [lrange $sorted $half end] $max_loads]]
+}
+
+set ::eco_test_mode_count 0
+
+# repair_antennas names its diodes ANTENNA_1 and up from the first free
+# number, and stops (SIGSEGV in setDiodeLoc) when the next number is
+# taken: with ANTENNA_74 to ANTENNA_78 taken off, the edit stage's first
+# antenna round made ANTENNA_74 to ANTENNA_78 and then failed on
+# ANTENNA_79. The diodes with the highest numbers take the numbers freed.
+proc fill_diode_names {gaps} {
+    global block
+    set numbers [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+            dict set numbers $number $inst
+        }
+    }
+    foreach gap [lsort -integer $gaps] {
+        set highest [tcl::mathfunc::max 0 {*}[dict keys $numbers]]
+        if {$highest <= $gap} {
+            continue
+        }
+        set inst [dict get $numbers $highest]
+        $inst rename ANTENNA_$gap
+        dict unset numbers $highest
+        dict set numbers $gap $inst
+        puts "eco: ANTENNA_$highest renamed ANTENNA_$gap"
+    }
+}
+
+proc distribute_test_mode {max_loads buffer_cell} {
+    global block
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set root [test_mode_net]
+    set diodes 0
+    set gaps {}
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+                lappend gaps $number
+            }
+            odb::dbInst_destroy $inst
+            incr diodes
+            continue
+        }
+        lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+    }
+    fill_diode_names $gaps
+    set added 0
+    while {[llength $sinks] > $max_loads} {
+        set next {}
+        foreach group [split_sinks $sinks $max_loads] {
+            if {[llength $group] == 1} {
+                lappend next [lindex $group 0]
+                continue
+            }
+            set xs [lmap entry $group {lindex $entry 1}]
+            set ys [lmap entry $group {lindex $entry 2}]
+            set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+            set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+            set best ""
+            foreach entry $group {
+                lassign $entry iterm x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $iterm
+                    set best_distance $distance
+                }
+            }
+            lassign [[$best getInst] getLocation] x y
+            while {[$block findInst eco_test_mode_[incr ::eco_test_mode_count]] ne "NULL"} {}
+            set name eco_test_mode_$::eco_test_mode_count
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm X] connect $net
+            lappend next [list [$buffer findITerm A] {*}[iterm_centre [$buffer findITerm A]]]
+            incr added
+        }
+        set sinks $next
+    }
+    puts "eco: test_mode net [$root getName]: $diodes antenna diodes taken off, $added buffers added"
+    return $added
+}
+
 # A delay cell ahead of each endpoint whose hold slack at the fast corner
 # is under the margin, or under sram_margin at an SRAM pin, with scan_en
 # free so that the shift paths count too, unless the endpoint's setup

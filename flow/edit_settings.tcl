@@ -34,6 +34,16 @@ set eco_diode_ratio_step 400.0
 # the 16 scan_out ports meeting logic directly.
 set eco_scan_out_gate   sg13g2_and2_2
 
+# test_mode reaches its loads through a tree of these buffers, no net of
+# which drives more than this many pins (edit_fixes.tcl,
+# distribute_test_mode). The limit is 8 (set_max_fanout, and the cells'
+# own); the 3 left free are for antenna diodes that the antenna rounds
+# may add. On the layout of the mended RTL, before the tree, the port
+# buffer's net drove 16 scan-output gates, 10 other logic inputs and 5
+# antenna diodes.
+set eco_test_mode_fanout 5
+set eco_test_mode_buffer sg13g2_buf_4
+
 # Endpoints whose hold slack at the fast corner (extracted, scan_en free)
 # is under this margin (ns) get this delay cell ahead of them, unless
 # their setup slack is under the floor (ns). Sign-off of the base database after the

@@ -227,8 +227,14 @@ proc reparent_far_clock_buffers {distance_limit share fanout_limit hold_margin s
 #
 # The edit stage's skew stages (eco_skew_*) form chains from a leaf net
 # to a group of registers. While a group's latest clock is past the
-# ceiling (ns), the chain loses its first stage, whose loads go back to
-# the leaf net. Returns the number of stages taken out.
+# ceiling (ns), the chain's first stage takes the first of trim_cells
+# that brings the clock inside it; where none does, the stage is taken
+# out and its loads go back to the leaf net. Taken out whole, eco_skew_2
+# and eco_skew_6 (dlygate4sd1_1), 14 and 21 ps past the ceiling on the
+# layout of the mended RTL, cost u_mf_bank.v_re[15] and its neighbours
+# their slack (-0.164 ns at sign-off; put back in a trial on the
+# sign-off extraction, with their input nets lumped, +0.053 ns).
+# Returns {stages taken out, stages trimmed}.
 proc skew_chain_heads {} {
     global block
     set heads {}
@@ -256,14 +262,41 @@ proc latest_below {net} {
     return $latest
 }
 
-proc cap_skew_chains {ceiling} {
+proc cap_skew_chains {ceiling trim_cells} {
     set removed 0
+    set trimmed 0
     foreach head [skew_chain_heads] {
         while {$head ne ""} {
             set leaf [[$head findITerm A] getNet]
             set out  [[$head findITerm X] getNet]
             set latest [latest_below $out]
             if {$latest <= $ceiling} {
+                break
+            }
+            # A faster cell in the first stage's place, where one brings
+            # the clocks below it inside the window
+            set old [$head getMaster]
+            set kept ""
+            foreach cell $trim_cells {
+                set master [[ord::get_db] findMaster $cell]
+                if {$master eq "NULL"} {
+                    error "touch_fixes.tcl: no cell $cell"
+                }
+                if {$master eq $old} {
+                    continue
+                }
+                $head swapMaster $master
+                set trial [latest_below $out]
+                if {$trial <= $ceiling} {
+                    set kept $cell
+                    break
+                }
+                $head swapMaster $old
+            }
+            if {$kept ne ""} {
+                incr trimmed
+                puts [format "touch: skew stage %s from %s to %s (clock %.3f ns past %.3f ns, now %.3f ns)" \
+                    [$head getName] [$old getName] $kept $latest $ceiling $trial]
                 break
             }
             set next ""
@@ -279,7 +312,7 @@ proc cap_skew_chains {ceiling} {
             set head $next
         }
     }
-    return $removed
+    return [list $removed $trimmed]
 }
 
 # ------------------------------------------------------------------
@@ -568,4 +601,188 @@ proc upsize_failing_paths {target rounds tries gain hold_margin} {
         }
     }
     return [dict values $resized]
+}
+
+# ------------------------------------------------------------------
+# Long nets of weak drivers
+# ------------------------------------------------------------------
+#
+# An output whose slew at the slow corner, extracted, is over the limit
+# (ns) drives a buffer beside it, and the buffer drives the net. On the
+# layout of the mended RTL three a22oi_1 below the burst SRAM strip drove
+# tap registers above it over about 250 um of routed wire (227 fF, where
+# placement had estimated 49 fF); no stage had buffered them, sign-off
+# read up to 2.938 ns of slew against 2.507 ns, and no stronger a22oi
+# exists. With a buf_4 beside each, the same wires read 0.33 to 0.38 ns
+# (lumped). Clock nets are left to the clock stages, and nets into an
+# SRAM to the stages that time its pins. A net whose driver
+# changes loses its extracted parasitics in OpenSTA and would read as if
+# it had no wire: the long net takes its extracted wire capacitance at
+# the slow corner as a lumped load for setup and that of the fast corner
+# for hold, and the short net 3 fF. Returns the count.
+set ::touch_slew_count 0
+
+# Nets into an SRAM keep their drivers: the SRAM's hold follows them.
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Wire capacitance (pF) of a net in a scene (slow or fast), from its
+# parasitics
+proc wire_capacitance {net_name corner} {
+    sta::redirect_string_begin
+    report_net -scene $corner -digits 5 $net_name
+    set text [sta::redirect_string_end]
+    # One value, or a range low-high
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "touch_fixes.tcl: report_net gave no wire capacitance for $net_name"
+    }
+    return [expr {$high eq "" ? $low : $high}]
+}
+
+proc buffer_slow_drivers {limit buffer_cell} {
+    global block dbu
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [is_clock_buffer $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [drives_macro $net]} {
+                continue
+            }
+            set slew [get_property [iterm_sta_pin $iterm] slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                lappend found [list $iterm $slew]
+            }
+        }
+    }
+    foreach entry $found {
+        lassign $entry iterm slew
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        set wire {}
+        foreach corner {slow fast} {
+            lappend wire $corner [wire_capacitance [$net getName] $corner]
+        }
+        while {[$block findInst touch_slew_[incr ::touch_slew_count]] ne "NULL"} {}
+        set name touch_slew_$::touch_slew_count
+        lassign [$inst getLocation] x y
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$x + int(3.0 * $dbu)}] $y
+        $buffer setPlacementStatus PLACED
+        set short [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $short
+        [$buffer findITerm A] connect $short
+        [$buffer findITerm X] connect $net
+        # Setup is read at the slow corner, hold at the fast one
+        set_load -max -wire_load [dict get $wire slow] [get_nets [$net getName]]
+        set_load -min -wire_load [dict get $wire fast] [get_nets [$net getName]]
+        set_load -wire_load 0.003 [get_nets ${name}_net]
+        puts [format "touch: %s after %s/%s (%s), slew %.3f ns on %s (%.1f fF of wire, slow)" $name [$inst getName] \
+            [[$iterm getMTerm] getName] [[$inst getMaster] getName] $slew [$net getName] \
+            [expr {[dict get $wire slow] * 1e3}]]
+    }
+    return [llength $found]
+}
+
+# ------------------------------------------------------------------
+# Early launch clocks
+# ------------------------------------------------------------------
+#
+# A register that launches paths still under the target setup slack
+# (ns, slow) takes its clock from the input net of its leaf buffer, one
+# buffer stage earlier, where that net has room under the fanout limit,
+# the register's clock stays at or above the window's floor, its own D
+# keeps the setup margin (ns, slow) and the paths out of it keep the
+# hold margin (ns, fast). Registers that start the most such paths go
+# first. On the layout of the mended RTL every one of the 13 endpoints
+# that missed setup at sign-off was launched by u_mf_bank.u_index[0]
+# (clock 2.318 ns, the floor 2.122 ns), over a path of about 7.6 ns of
+# logic. The two clock nets that a move changes keep their extracted
+# wire as a lumped load. Returns the count of registers moved.
+proc advance_launch_clocks {target setup_margin hold_margin floor fanout_limit} {
+    global block
+    set starts [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                     -endpoint_path_count 1 -slack_max $target] {
+        set start [get_full_name [get_property $end startpoint]]
+        set split [string last / $start]
+        if {$split < 0} {
+            continue
+        }
+        dict incr starts [string range $start 0 [expr {$split - 1}]]
+    }
+    set moved 0
+    foreach {inst_name paths} [lsort -integer -decreasing -stride 2 -index 1 $starts] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            puts "touch: launch clock of $inst_name left (no such cell)"
+            continue
+        }
+        set clock [register_clock_iterm $inst]
+        if {$clock eq "" || [$inst findITerm D] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+            continue
+        }
+        set leaf [$clock getNet]
+        set buffer [net_driver_inst $leaf]
+        if {[$leaf getSigType] ne "CLOCK" || $buffer eq "" || ![is_clock_buffer $buffer]} {
+            puts "touch: launch clock of $inst_name left (not on a buffer's clock net)"
+            continue
+        }
+        set parent [[$buffer findITerm A] getNet]
+        if {[input_fanout $parent] >= $fanout_limit} {
+            puts "touch: launch clock of $inst_name left ([$parent getName] has no room)"
+            continue
+        }
+        set name [$inst getName]
+        set before [pin_slack $name/Q slack_max]
+        set caps {}
+        foreach net [list $leaf $parent] {
+            lappend caps [list [$net getName] [wire_capacitance [$net getName] slow] \
+                              [wire_capacitance [$net getName] fast]]
+        }
+        $clock disconnect
+        $clock connect $parent
+        foreach cap $caps {
+            lassign $cap net_name slow fast
+            set_load -max -wire_load $slow [get_nets $net_name]
+            set_load -min -wire_load $fast [get_nets $net_name]
+        }
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        set out  [pin_slack $name/Q slack_max]
+        set in   [pin_slack $name/D slack_max]
+        set hold [pin_slack $name/Q slack_min]
+        set broken ""
+        if {$arrival < $floor} {
+            set broken [format "clock %.3f ns under the floor" $arrival]
+        } elseif {$in < $setup_margin} {
+            set broken [format "setup %.3f ns at its D" $in]
+        } elseif {$hold < $hold_margin} {
+            set broken [format "hold %.3f ns after it" $hold]
+        } elseif {$out <= $before} {
+            set broken [format "no gain, %.3f to %.3f ns" $before $out]
+        }
+        if {$broken ne ""} {
+            $clock disconnect
+            $clock connect $leaf
+            puts "touch: launch clock of $inst_name left ($broken)"
+            continue
+        }
+        incr moved
+        puts [format "touch: %s clocked from %s, before %s (%d paths; clock %.3f ns, setup after it %.3f to %.3f ns, at its D %.3f ns, hold after it %.3f ns)" \
+            $inst_name [$parent getName] [$buffer getName] $paths $arrival $before $out $in $hold]
+    }
+    return $moved
 }

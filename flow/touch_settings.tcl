@@ -81,3 +81,21 @@ set touch_size_target 0.15
 set touch_size_rounds 4
 set touch_size_tries  6
 set touch_size_gain   0.005
+
+# Outputs whose slew at the slow corner, extracted, is over this (ns)
+# drive a buffer of this cell beside them (touch_fixes.tcl,
+# buffer_slow_drivers). The cells' limit is 2.507 ns; the layout of the
+# mended RTL had outputs at 2.57 to 2.93 ns, whose nets the stage's own
+# routing keeps. A limit of 1.5 ns in a trial on that layout's edit
+# database also took 31 nets between 1.5 and 2.0 ns, three write-data
+# nets of mf_buf0 among them, whose faster buffered paths left hold at
+# the SRAM 0.039 ns, under the lift's margin, so that one early SRAM
+# clock could not be lifted.
+set touch_slew_limit  2.0
+
+# Launch clocks one stage earlier (touch_fixes.tcl,
+# advance_launch_clocks): the setup margin (ns, slow) kept at the
+# register's D and the hold margin (ns, fast) on the paths out of it.
+set touch_launch_setup_margin 0.30
+set touch_launch_hold_margin  0.10
+set touch_slew_buffer sg13g2_buf_4

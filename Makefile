@@ -23,7 +23,7 @@ ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
 .PHONY: synth floorplan global_place place scan cts global_route route eco edit touch final gds picture views \
-        signoff signoff-run base-checks-run ci-flow clean FORCE
+        signoff signoff-run base-checks-run ci-flow clean clock_pins FORCE
 .DELETE_ON_ERROR:
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when
@@ -205,6 +205,16 @@ $(BUILD_DIR)/5_6_touch.odb: $(STAMPS)/touch.sha
 	CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch_extract.fast.log flow/touch_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_6_touch.log flow/eco_touch.tcl
 
+# Far clock pins back onto leaf buffers
+clock_pins: $(BUILD_DIR)/5_7_clock_pins.odb
+
+$(STAMPS)/clock_pins.sha: $(BUILD_DIR)/5_6_touch.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_6_touch.odb $(FINISH_TCL) flow/corner_rc.tcl flow/extract.tcl flow/clock_pins_extract.tcl flow/eco_nets.tcl flow/edit_settings.tcl flow/clock_stages.tcl flow/edit_fixes.tcl flow/eco_clock_pins.tcl)
+
+$(BUILD_DIR)/5_7_clock_pins.odb: $(STAMPS)/clock_pins.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_7_clock_pins_extract.log flow/clock_pins_extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_7_clock_pins.log flow/eco_clock_pins.tcl
+
 # ------------------------------------------------------------------
 # Final database, GDS and reports
 # ------------------------------------------------------------------
@@ -213,8 +223,8 @@ final: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).gds \
        $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_6_touch.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_6_touch.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_7_clock_pins.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_7_clock_pins.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)

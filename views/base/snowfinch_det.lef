@@ -8,7 +8,7 @@ END UNITS
 MACRO snowfinch_det
   FOREIGN snowfinch_det 0 0 ;
   CLASS BLOCK ;
-  SIZE 2737.92 BY 1833.3 ;
+  SIZE 2737.44 BY 1833.3 ;
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -30,7 +30,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1030.16 2737.92 1030.36 ;
+        RECT  2736.72 1030.16 2737.44 1030.36 ;
     END
   END llr_carrier[0]
   PIN llr_carrier[1]
@@ -38,7 +38,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1023.44 2737.92 1023.64 ;
+        RECT  2736.72 1023.44 2737.44 1023.64 ;
     END
   END llr_carrier[1]
   PIN llr_carrier[2]
@@ -46,7 +46,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1021.76 2737.92 1021.96 ;
+        RECT  2736.72 1021.76 2737.44 1021.96 ;
     END
   END llr_carrier[2]
   PIN llr_carrier[3]
@@ -54,7 +54,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1024.28 2737.92 1024.48 ;
+        RECT  2736.72 1024.28 2737.44 1024.48 ;
     END
   END llr_carrier[3]
   PIN llr_carrier[4]
@@ -62,7 +62,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1027.64 2737.92 1027.84 ;
+        RECT  2736.72 1027.64 2737.44 1027.84 ;
     END
   END llr_carrier[4]
   PIN llr_carrier[5]
@@ -70,7 +70,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1022.6 2737.92 1022.8 ;
+        RECT  2736.72 1022.6 2737.44 1022.8 ;
     END
   END llr_carrier[5]
   PIN llr_data[0]
@@ -78,7 +78,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1019.24 2737.92 1019.44 ;
+        RECT  2736.72 1019.24 2737.44 1019.44 ;
     END
   END llr_data[0]
   PIN llr_data[10]
@@ -86,7 +86,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1015.04 2737.92 1015.24 ;
+        RECT  2736.72 1015.04 2737.44 1015.24 ;
     END
   END llr_data[10]
   PIN llr_data[11]
@@ -94,7 +94,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1028.48 2737.92 1028.68 ;
+        RECT  2736.72 1028.48 2737.44 1028.68 ;
     END
   END llr_data[11]
   PIN llr_data[1]
@@ -102,7 +102,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1015.88 2737.92 1016.08 ;
+        RECT  2736.72 1015.88 2737.44 1016.08 ;
     END
   END llr_data[1]
   PIN llr_data[2]
@@ -110,7 +110,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1014.2 2737.92 1014.4 ;
+        RECT  2736.72 1014.2 2737.44 1014.4 ;
     END
   END llr_data[2]
   PIN llr_data[3]
@@ -118,7 +118,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1029.32 2737.92 1029.52 ;
+        RECT  2736.72 1029.32 2737.44 1029.52 ;
     END
   END llr_data[3]
   PIN llr_data[4]
@@ -126,7 +126,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1020.92 2737.92 1021.12 ;
+        RECT  2736.72 1020.92 2737.44 1021.12 ;
     END
   END llr_data[4]
   PIN llr_data[5]
@@ -134,7 +134,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1017.56 2737.92 1017.76 ;
+        RECT  2736.72 1017.56 2737.44 1017.76 ;
     END
   END llr_data[5]
   PIN llr_data[6]
@@ -142,7 +142,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1025.12 2737.92 1025.32 ;
+        RECT  2736.72 1025.12 2737.44 1025.32 ;
     END
   END llr_data[6]
   PIN llr_data[7]
@@ -150,7 +150,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1018.4 2737.92 1018.6 ;
+        RECT  2736.72 1018.4 2737.44 1018.6 ;
     END
   END llr_data[7]
   PIN llr_data[8]
@@ -158,7 +158,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1013.36 2737.92 1013.56 ;
+        RECT  2736.72 1013.36 2737.44 1013.56 ;
     END
   END llr_data[8]
   PIN llr_data[9]
@@ -166,7 +166,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1025.96 2737.92 1026.16 ;
+        RECT  2736.72 1025.96 2737.44 1026.16 ;
     END
   END llr_data[9]
   PIN llr_first
@@ -174,7 +174,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1016.72 2737.92 1016.92 ;
+        RECT  2736.72 1016.72 2737.44 1016.92 ;
     END
   END llr_first
   PIN llr_last
@@ -182,7 +182,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1020.08 2737.92 1020.28 ;
+        RECT  2736.72 1020.08 2737.44 1020.28 ;
     END
   END llr_last
   PIN llr_ready
@@ -190,7 +190,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1012.52 2737.92 1012.72 ;
+        RECT  2736.72 1012.52 2737.44 1012.72 ;
     END
   END llr_ready
   PIN llr_valid
@@ -198,7 +198,7 @@ MACRO snowfinch_det
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2737.2 1026.8 2737.92 1027 ;
+        RECT  2736.72 1026.8 2737.44 1027 ;
     END
   END llr_valid
   PIN ring_clk
@@ -1153,17 +1153,17 @@ MACRO snowfinch_det
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2737.92 1822.59 ;
+     RECT  0 0 2737.44 1822.59 ;
     LAYER Metal2 ;
-     RECT  0 0 2737.92 1822.59 ;
+     RECT  0 0 2737.44 1822.59 ;
     LAYER Metal3 ;
-     RECT  0 0 2737.92 1822.59 ;
+     RECT  0 0 2737.44 1822.59 ;
     LAYER Metal4 ;
-     RECT  0 0 2737.92 1822.59 ;
+     RECT  0 0 2737.44 1822.59 ;
     LAYER Metal5 ;
-     RECT  0 0 2737.92 1822.59 ;
+     RECT  0 0 2737.44 1822.59 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2737.92 1822.59 ;
+     RECT  0 0 2737.44 1822.59 ;
   END
 END snowfinch_det
 END LIBRARY

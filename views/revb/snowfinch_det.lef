@@ -8,7 +8,7 @@ END UNITS
 MACRO snowfinch_det
   FOREIGN snowfinch_det 0 0 ;
   CLASS BLOCK ;
-  SIZE 2737.92 BY 1833.3 ;
+  SIZE 2737.44 BY 1833.3 ;
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -1153,17 +1153,17 @@ MACRO snowfinch_det
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2726.4 1833.3 ;
+     RECT  0 0 2725.92 1833.3 ;
     LAYER Metal2 ;
-     RECT  0 0 2726.4 1833.3 ;
+     RECT  0 0 2725.92 1833.3 ;
     LAYER Metal3 ;
-     RECT  0 0 2726.4 1833.3 ;
+     RECT  0 0 2725.92 1833.3 ;
     LAYER Metal4 ;
-     RECT  0 0 2726.4 1833.3 ;
+     RECT  0 0 2725.92 1833.3 ;
     LAYER Metal5 ;
-     RECT  0 0 2726.4 1833.3 ;
+     RECT  0 0 2725.92 1833.3 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2726.4 1833.3 ;
+     RECT  0 0 2725.92 1833.3 ;
   END
 END snowfinch_det
 END LIBRARY

@@ -10,7 +10,9 @@ the east edge, and revision B, with the LLR port on the north edge. The two
 differ only in the 22 LLR pins, their wires and their budgets. Everything
 else, the outline, the other pins, the clock tree, the cells and their
 places, the SRAMs and the power grid, is the same in both (revision B's
-frozen items in its sign-off run, run record "Revision B ECO").
+frozen items in its sign-off run, run record "Revision B ECO"). The views
+and figures are of the layout of the mended RTL in ``make signoff`` at
+4e460a5 (run record "Closing the layout of the mended RTL").
 
 Every figure below names the run that measured it. The function, ports and
 registers are specified in the interface document and the specification.
@@ -56,8 +58,8 @@ factor above, as sign-off extracts. Each Liberty view is written by
 and SPEF loaded, because with several corners loaded the fast view takes the
 slow corner's clock-to-output delays and hides hold misses at the top. In
 the committed views the rising clock-to-output of ``llr_valid`` at the
-smallest load index reads 3.398, 2.140 and 1.431 ns at slow, typical and
-fast in the base, and 3.413, 2.157 and 1.447 ns in revision B (read from
+smallest load index reads 3.498, 2.193 and 1.453 ns at slow, typical and
+fast in the base, and 3.353, 2.119 and 1.423 ns in revision B (read from
 the Liberty files), so each view carries its own corner's delays. The
 Liberty views are of func mode (``scan_en`` and ``test_mode`` held at 0),
 with the port driving cells left out, since the model would otherwise count
@@ -70,14 +72,14 @@ latency).
 Outline, layers and placement
 =============================
 
-The die is 2,737.92 x 1,833.30 um (5,019,429 um2) and the core 2,714.88 x
+The die is 2,737.44 x 1,833.30 um (5,018,549 um2) and the core 2,714.40 x
 1,810.62 um, the same in both revisions. The block routes on Metal1 to
 Metal5, and its supply pins are TopMetal1 straps. TopMetal2 is empty, and is
 left to the top (Supply). The LEF abstract obstructs Metal1 to TopMetal1
 over the bounding box of the block's shapes on those layers: in the base
-0 to 2,737.92 um in x and 0 to 1,822.59 um in y, since the 10.71 um strip
+0 to 2,737.44 um in x and 0 to 1,822.59 um in y, since the 10.71 um strip
 along the north edge holds no shape of the base, and in revision B 0 to
-2,726.40 um and 0 to 1,833.30 um, since its north pins fill that strip and
+2,725.92 um and 0 to 1,833.30 um, since its north pins fill that strip and
 the 11.52 um strip along the east edge, where the base's LLR pins stood,
 holds none. TopMetal2 is not obstructed.
 
@@ -137,32 +139,32 @@ latency + the output budget). The latencies are the same in both revisions,
 since revision B does not touch the tree.
 
 The table gives the mean arrival from the clock pin, in ns, as sign-off
-measured it (figures ``clock_arrival_CLOCK_MODE_CORNER_ns``): the base from
-the closure run of ab3b874 (run record "Closure of the base") and revision
-B from its sign-off run of fb35dea (run record "Revision B ECO"). Each
+measured it (figures ``clock_arrival_CLOCK_MODE_CORNER_ns``) in the two
+sign-off runs of ``make signoff`` at 4e460a5. Each
 register's latency is midway between its early and late arrival, with the
 5% derates of the constraints. Func and shift give the same figures.
 
 =========  ============  ===============  ===============  =============================
 Corner     Clock         Base (ns)        Revision B (ns)  Earliest to latest register
 =========  ============  ===============  ===============  =============================
-slow       ``core_clk``  2.095            2.095            1.980 to 2.509
-slow       ``ring_clk``  0.905            0.905            0.772 to 0.939
-typ        ``core_clk``  1.370            1.370            1.298 to 1.670
-typ        ``ring_clk``  0.580            0.580            0.490 to 0.606
-fast       ``core_clk``  0.960            0.960            0.897 to 1.211
-fast       ``ring_clk``  0.399            0.399            0.333 to 0.422
+slow       ``core_clk``  2.190            2.190            2.049 to 2.592
+slow       ``ring_clk``  0.902            0.902            0.784 to 0.932
+typ        ``core_clk``  1.423            1.424            1.329 to 1.697
+typ        ``ring_clk``  0.579            0.579            0.500 to 0.598
+fast       ``core_clk``  0.993            0.993            0.919 to 1.213
+fast       ``ring_clk``  0.398            0.398            0.340 to 0.415
 =========  ============  ===============  ===============  =============================
 
-The last column and the register counts (5,601 on ``core_clk`` and 740 on
+The last column and the register counts (5,602 on ``core_clk`` and 740 on
 ``ring_clk``, SRAMs and clock gates aside) come from ``make handoff``'s
 ``clock_latency.rpt``, which measures the same means from the hand-off SPEF
 views, one corner a session, and agrees with sign-off's to 0.001 ns. The
-SRAM clock pins are not registers and are not in the mean. The latest
-``core_clk`` register pin at the slow corner has 2.635 ns of late insertion
-delay, and the skew over every register and SRAM clock pin is 0.556 ns
-(own clock-tree check, closure run), within the specification's 3.0 ns and
-0.6 ns.
+earliest and latest registers of the last column are those of the base;
+revision B's differ by 0.001 ns at most. The SRAM clock pins are not
+registers and are not in the mean. The latest ``core_clk`` clock pin at
+the slow corner has 2.721 ns of insertion delay, and the skew over every
+register and SRAM clock pin is 0.574 ns (own clock-tree check of both
+revisions), within the specification's 3.0 ns and 0.6 ns.
 
 Port budgets
 ============
@@ -187,10 +189,10 @@ The constraints set these budgets in both modes; sign-off's limits require
 them in func mode and at least 3.3 ns for every port in shift mode, where
 the LLR port carries no data.
 
-Revision B's LLR ports had +1.806 ns of setup slack on the outputs
-(``llr_data[5]`` worst) and +0.603 ns on ``llr_ready`` at their budgets, in
-a timing session on revision B's slow SPEF view after its ECO of fb35dea;
-sign-off's slack check passed them.
+Revision B's LLR ports had +1.794 ns of setup slack on the outputs
+(``llr_data[1]`` worst) and +0.863 ns on ``llr_ready`` at their budgets, in
+an OpenSTA session on revision B's slow SPEF view and func SDC view of
+4e460a5.
 
 Supply
 ======
@@ -206,11 +208,11 @@ lines at least one of which is wider than 5.0 um, over a parallel run of
 more than 50 um, must stand at least 5.0 um apart.
 
 Sign-off measured the static IR drop with ideal supplies at the TopMetal1
-pins, at the block's power for the bench's workload: 146.21 mW for the base
-and 146.28 mW for revision B, of which 24.23 mW in the SRAMs and 30.79 mW in
-the clock tree. The worst drop was 0.138% (1.659 mV) in both, on VSS, and VDD's
-worst 0.10% in both (closure run of ab3b874, revision B's sign-off run of
-fb35dea). The limit is 2% per net. The top's own grid drop comes on
+pins, at the block's power for the bench's workload: 148.33 mW for the
+base, of which 24.22 mW in the SRAMs and 32.01 mW in the clock tree, and
+148.38 mW for revision B. The worst drop was 0.134% (1.609 mV) on VDD and
+0.081% (0.975 mV) on VSS in the base, and 0.134% (1.609 mV) and 0.081% (0.976 mV) in revision B
+(sign-off runs of ``make signoff`` at 4e460a5). The limit is 2% per net. The top's own grid drop comes on
 top of this, since the block's figure starts at its pins.
 
 Resets
@@ -219,9 +221,9 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low, asynchronous and
 independent: each clears its own domain only, and there is no required order
 between them. Each must stay low for at least 200 ns, and at least 5
-``ring_clk`` periods and 24 ``core_clk`` periods. Each is released through a two-flop synchroniser of
-its own clock, so no flop of the domain leaves reset before the third rising
-edge of its clock after the release. Asserting both gives the state after
+``ring_clk`` periods and 24 ``core_clk`` periods. Each is released through
+a two-flop synchroniser of its own clock, so no flop of the domain leaves
+reset before the third rising edge of its clock after the release. Asserting both gives the state after
 power-up. The effects at the ports are in the interface document,
 Resets.
 
@@ -242,7 +244,9 @@ synchronisers, so that a reset takes effect and ends with its port, and
 holds every SRAM's MEN low, so that the memories keep their contents while
 chains shift. With ``test_mode`` at 1 and ``scan_en`` at 0, as in the
 capture cycles of a scan test, the logic runs as in func mode apart from
-those two effects (the interface document, Test mode).
+those two effects (the interface document, Test mode). ``test_mode``
+reaches its loads from its port buffer through a tree of buffers in which
+no net drives more than 8 pins, antenna diodes counted.
 
 There are 16 chains, stitched by location in the flow and the same in both
 revisions, since revision B adds no flop. Chains 0 to 14 run on
@@ -254,48 +258,38 @@ every chain in shift order.
 =========  ============  ==========================
 Chains     Clock         Flops per chain
 =========  ============  ==========================
-0 to 14    ``core_clk``  373 to 375 (5,601 in all)
+0 to 14    ``core_clk``  373 to 374 (5,602 in all)
 15         ``ring_clk``  740
 =========  ============  ==========================
 
 The own scan flush (``make check-scan``) shifts a pattern through every
 chain of a hand-off netlist, and checks that the SRAMs keep their contents:
 it preloads all ten, writes 16 words each through the ports, shifts every
-chain and reads the words back. It passed on the base's netlist of the
-closure run of ab3b874 (run after that run, whose make signoff had the
-flush without the SRAM words) and on revision B's netlist of fb35dea
-(revision B's own checks).
+chain and reads the words back, and it follows ``test_mode`` from its port
+to its loads. It passed on both revisions' hand-off netlists in ``make
+signoff`` at 4e460a5 (12 nets and 11 buffers to 26 loads, fanout at most 7).
 
-Not signed off
-==============
+Sign-off status
+===============
 
-The figures of this document and the views in ``views/`` are those of the
-layout of the RTL before c87d8b3, whose LLR port can hang after short
-bursts behind a stalled port and whose ring node forwards a stray word
-after a frame for another node; that layout and its release 1.0 must not
-be used. The layout of the mended RTL (``make signoff`` at 168b453, run
-record "Layout of the mended RTL") is not signed off: the base misses
-setup by 0.164 ns at the slow corner in func mode and slew at six
-tap-register inputs, both open in ``signoff/pending``. Its views are
-built by ``make views`` and ``make revb-views`` but not yet handed off.
-The paragraph below is of the earlier layout.
-
-On the earlier layout nothing of either revision was open. Both revisions
-passed ``signoff run --release`` (release 1.0, run record "Release runs"),
-which runs every check but leaves the kit's extra DRC rules out at this
-size. The plain sign-off runs, which include those rules, passed every
-check: the base's in the closure run of ab3b874 and again in ``make
-signoff`` of both revisions at ec47759, and revision B's in that same
-``make signoff`` run (SIGNOFF PASS, 29 checks, frozen 12 of 12), which
-also passed every own check of both revisions (run record "Sign-off of
-both revisions", section 4). The README gives the status of the latest
-runs.
+The views in ``views/`` and the figures of this document are of the layout
+of the mended RTL (``make signoff`` at 4e460a5, run record "Closing the
+layout of the mended RTL"). The base's sign-off run there ended SIGNOFF
+PASS with 29 checks, the kit's extra DRC rules included. Revision B's
+sign-off run on its ECO database ended SIGNOFF PASS with 30 checks, its 12
+frozen items of the base among them, and ``check-revb-changes`` found none
+of the base's 134,546 placed cells added or moved. Every own check of both
+revisions passed, and ``signoff/pending`` is empty. The layout of the RTL
+before c87d8b3, whose LLR port can hang after short bursts behind a stalled
+port and whose ring node forwards a stray word after a frame for another
+node, and its release 1.0 must not be used. The mended design has no
+release run yet.
 
 What sign-off and the own checks do not cover, and the top must:
 
 - Timing across the block's edge at the top level, which depends on the top's
   clock tree meeting the latencies of Clocks and their latency.
-- The drop in the top's grid, beyond the block's 0.138% from its pins.
+- The drop in the top's grid, beyond the block's 0.134% from its pins.
 - Shift-mode timing of the block's ports at the top, for which no Liberty
   view is given: the netlist, SPEF and shift SDC serve there (Views).
 - Density of the block's layers, which the drc check of sign-off leaves out

@@ -268,10 +268,9 @@ Resets
 ======
 
 Each reset clears its own domain only and lasts at least 200 ns, and at least
-5 ``ring_clk`` periods and 24 ``core_clk`` periods. Each is
-released through a two-flop synchroniser of its own clock, so no flop of the
-domain leaves its reset state before the third rising edge of that clock after
-the release. A release within the recovery time of the synchroniser's first
+5 ``ring_clk`` periods and 24 ``core_clk`` periods. Each is released through a
+two-flop synchroniser of its own clock, so no flop of the domain leaves its
+reset state before the third rising edge of that clock after the release. A release within the recovery time of the synchroniser's first
 flop may count from the next edge instead. In either mode, either clock can be
 held low for any time. The other domain runs on, and a crossing waits for the
 held side. The effect of each reset at the ports, and what the first access

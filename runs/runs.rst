@@ -9,6 +9,9 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+4e460a5    make signoff, base sign-off    +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
+4e460a5    make signoff, revB sign-off    +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
+3c1fdf2    base sign-off, clocks fail     +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
 168b453    make signoff, base sign-off    -0.164    -0.975       +0.082    n/a       0      1,749,784   Layout of the mended RTL
 168b453    make signoff, revB sign-off    -0.164    -0.975       +0.082    n/a       0      1,749,784   Layout of the mended RTL
 168b453    global route (base)            -1.152    -484.6       +0.033    0         n/a    1,736,404   Layout of the mended RTL

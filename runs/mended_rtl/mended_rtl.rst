@@ -193,11 +193,8 @@ registers; the latest register clock rose from 2.674 to 2.714 ns.
 6. Not done
 ===========
 
-Neither fix was made in this session: a flow change would have had to
-run through both sign-off runs again, about 2 hours 35 minutes, which did
-not fit. The next layout needs a slew repair of drivers without a
-stronger cell in the touch-up stage (a buffer beside the driver), and a
-skew cap that shortens a chain's first stage to fit the window instead of
-taking it out, with the last two endpoints still to be closed. The figures
-of this section rest on lumped loads, not on a routed and extracted
-database. No release run was made on the new databases.
+Neither fix was made with this run. Both misses, and the ``test_mode``
+fanout, were closed in the next layout at 4e460a5 (run record "Closing
+the layout of the mended RTL"). The figures of section 5 rest on lumped
+loads, not on a routed and extracted database. No release run was made on
+the new databases.

@@ -167,6 +167,62 @@ The proof covers the wrapper alone. That ``bwd_rec`` never uses the word of
 ``metric_b1`` inside the window rests on the reset argument above and on the
 core-reset steps of the bench, not on a proof of the whole design.
 
+Lost reset of best_last
+=======================
+
+This mutant drops the reset of ``best_last`` in ``llr_unit.sv``. The flag is
+high for one cycle after the last symbol of a backward pass and gives
+``bwd_done`` one cycle later. The mutant lies outside the sign-off draw, and
+every run of the earlier bench passed on it. It shows only when a core reset
+is asserted in the one cycle in which the flag is high. The LLR unit runs on
+the clock of ``u_cg_llr_unit``, which closes with ``bwd_active``, so the
+stale flag waits through the reset and gives ``bwd_done`` at the first edge
+of the next backward pass. ``burst_ctrl`` then marks that pair empty and the
+reversing bank full, and the drain starts at once. The first burst after the
+reset leaves 39 cycles early with its own length, marks and carrier, but
+with the contents of the reversing bank (words 2 to N - 1 of the burst lost
+to the reset). Its own LLRs never leave. ``bwd_rec`` is left two cycles into
+that pass, so the next backward pass starts on a unit that is not idle and
+the ``a_start_idle`` assertion fails. With assertions off, that next
+32-symbol burst first went wrong at word 19. The earlier reset in a backward
+pass falls halfway through the pass, and no other step met the cycle of the
+flag.
+
+The ``+test=core_reset`` run gained a step with two new cases from the
+generator. A 32-symbol burst follows a core reset of an idle block, so it
+takes pair 0 and reversing bank 0. The specification puts the flag after
+edge t + 2N + 21 when the forward pass starts 1 cycle after the ``smp_last``
+word is accepted (edge t), and after t + 2N + 22 when it starts 2 cycles
+after. The reset is therefore swept over edges t + 2N + 20 to t + 2N + 23,
+one burst each. After each release no LLR word may appear for N + 13 cycles,
+and a second 32-symbol burst must then decode exactly on the same pair and
+bank. DROPPED must read 0 and BURSTS 1 after the last of them. The generator
+asserts that words 2 to 31 of the second burst differ from those of the lost
+burst. On the unchanged RTL the flag was high at the reset after edge
+t + 2N + 21, seen through a probe in a scratch build that is not part of the
+bench. The step adds 8 core resets and takes the run from 99 to 111 us of
+simulated time.
+
+The statement was deleted by hand in a copy of the RTL, and the bench was
+built with the command line that ``signoff run --only bench`` wrote. The
+outcomes are given below.
+
+===========  ==================  ===============================================================
+RTL          Bench and vectors   ``+test=core_reset``
+===========  ==================  ===============================================================
+mutant       before the step     BENCH PASS, and the other 11 runs pass
+mutant       with the step       BENCH FAIL at LLR word 2 of burst 0: got data 306, expected
+                                 fb6 (case 22). The other 11 runs pass
+unchanged    with the step       BENCH PASS, and all 12 runs pass in ``signoff run --only
+                                 bench`` (149 s with the build, 1.56 s of simulation)
+===========  ==================  ===============================================================
+
+The mutation run (``signoff run --only mutants``, 3 threads, 400 s) on the
+new bench caught 29 of 30 over the whole design and 20 of 20 in control
+logic, with 3 and 2 proved equivalent and mutant 100 set aside. Survivor 17
+is unchanged. The draw does not contain this mutant, so that run does not
+test the new step. The step was not run on the netlists.
+
 Figures
 =======
 

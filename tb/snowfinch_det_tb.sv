@@ -23,6 +23,8 @@ module snowfinch_det_tb;
   localparam int          READ_STALL_WINDOW = 4;
   localparam int          SNAPSHOT_AGE   = 16;
   localparam int          IDLE_AFTER     = 16;
+  localparam int          PASS_END_FIRST = 20;
+  localparam int          PASS_END_LAST  = 23;
 
   // inputs change this long after a rising edge; outputs are sampled at the falling edge
   localparam real         DRIVE_NS       = 1.0;
@@ -1878,6 +1880,13 @@ module snowfinch_det_tb;
     commit_then_held_reset(int'(info_mem[3]), int'(info_mem[2]));
     reset_then_held_pass(int'(info_mem[3]) + 1, int'(info_mem[3]) + 2);
     memory_hold(int'(info_mem[3]) + 3);
+
+    // a core reset in each cycle around the end of a backward pass
+    for (int offset = PASS_END_FIRST; offset <= PASS_END_LAST; offset++)
+      reset_at_pass_end(int'(info_mem[4]), offset);
+    wait_core_valid("after the pass-end resets");
+    ring_expect(REG_DROPPED, 16'h0000, "DROPPED after the pass-end resets");
+    ring_expect(REG_BURSTS, 16'h0001, "BURSTS after the pass-end resets");
   endtask
 
   // Test mode passes the port reset straight to the core domain, so a reset
@@ -1984,6 +1993,33 @@ module snowfinch_det_tb;
     #(DRIVE_NS);
     test_mode = 1'b0;
     llr_ready_mode = READY_HIGH;
+    wait_drained(what);
+  endtask
+
+  // Burst c follows a core reset of an idle block, so it takes pair 0 and
+  // reversing bank 0. Its forward pass starts after edge t + 1 or t + 2,
+  // its backward pass N + 13 cycles later, and bwd_done follows in cycle
+  // N + 8 of that pass. The LLR unit holds the last symbol's maxima in
+  // the cycle before, after edge t + 2N + 21 or t + 2N + 22, which only a
+  // reset in that one cycle meets, so the reset is swept over the edges
+  // around it. Burst c + 1 then takes the same pair and bank, which still
+  // hold words 2 to N - 1 of the lost burst.
+  task automatic reset_at_pass_end(input int c, input int offset);
+    int    k;
+    string what;
+    what = $sformatf("core reset after edge t + 2N + %0d", offset);
+    reset_after_core_edge(RESET_CORE);
+    k = epoch_pushed;
+    send_case(c);
+    while (burst_t[k] == NEVER)
+      wait_core(1);
+    while (core_cycle < burst_t[k] + 2 * burst_length[k] + offset)
+      wait_core(1);
+    reset_pulse(RESET_CORE);
+
+    // no LLR word before the next burst
+    wait_core(case_out_count(c) + PASS_EXTRA);
+    send_case(c + 1);
     wait_drained(what);
   endtask
 

@@ -470,6 +470,17 @@ def make_core_reset():
     held = [run.burst(run.random_symbols(48), "default") for _ in range(2)]
     for case in held:
         run.replay(case)
+
+    # A burst lost to a core reset as its backward pass ends, then the next
+    # burst on the same pair and reversing bank. The lost burst has written
+    # words 2 to N - 1 of that bank by then, so they must differ from the
+    # next burst's words.
+    run.info[4] = len(run.cases)
+    run.burst(run.random_symbols(32), "default")
+    lost_llrs = detector.detect(run.last_words, CONFIGS["default"])
+    run.burst(run.random_symbols(32), "default")
+    next_llrs = detector.detect(run.last_words, CONFIGS["default"])
+    assert lost_llrs[2:] != next_llrs[2:], "burst after the pass-end reset decodes as the lost one"
     return run
 
 

@@ -23,7 +23,7 @@ ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) RTL_FILELIST=$(RTL_FILELIST)
 
 .PHONY: synth floorplan global_place place scan cts global_route route eco edit touch final gds picture views \
-        signoff signoff-run base-checks-run ci-flow clean clock_pins FORCE
+        signoff signoff-run base-checks-run ci-flow clean clock_pins sram_diodes FORCE
 .DELETE_ON_ERROR:
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when
@@ -215,6 +215,15 @@ $(BUILD_DIR)/5_7_clock_pins.odb: $(STAMPS)/clock_pins.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_7_clock_pins_extract.log flow/clock_pins_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_7_clock_pins.log flow/eco_clock_pins.tcl
 
+# Antenna diodes at the SRAMs' signal pins
+sram_diodes: $(BUILD_DIR)/5_8_sram_diodes.odb
+
+$(STAMPS)/sram_diodes.sha: $(BUILD_DIR)/5_7_clock_pins.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_7_clock_pins.odb $(FINISH_TCL) flow/corner_rc.tcl flow/edit_fixes.tcl flow/eco_sram_diodes.tcl)
+
+$(BUILD_DIR)/5_8_sram_diodes.odb: $(STAMPS)/sram_diodes.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_8_sram_diodes.log flow/eco_sram_diodes.tcl
+
 # ------------------------------------------------------------------
 # Final database, GDS and reports
 # ------------------------------------------------------------------
@@ -223,8 +232,8 @@ final: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).gds \
        $(BUILD_DIR)/reports/6_final.func.rpt $(BUILD_DIR)/reports/6_final.shift.rpt
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_7_clock_pins.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_7_clock_pins.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_8_sram_diodes.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_8_sram_diodes.odb $(FINISH_TCL) flow/final.tcl flow/picture_routed.tcl)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
@@ -308,7 +317,7 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DE
 -include formal/formal.mk
 -include scripts/handoff.mk
 
-OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floorplan
+OWN_CHECKS := check-clock-tree check-scan check-reset check-topmetal2 check-floorplan check-antenna-gds
 
 # Each sign-off run takes eight job slots. Two runs side by side, each in
 # its DRC with up to four of the kit's extra rules at once, held 45.6 GB of
@@ -373,6 +382,7 @@ ci-flow: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_DB=$< CHECK_MODE=func $(OPENROAD) -log $(BUILD_DIR)/logs/check_flow.func.log scripts/check_flow.tcl
 	CHECK_DB=$< CHECK_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/check_flow.shift.log scripts/check_flow.tcl
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	$(MAKE) -f scripts/checks.mk check-antenna-gds-broken
 
 clean:
 	rm -rf $(BUILD_DIR) $(ORFS_WORK) $(FINAL_DIR) $(VIEWS_DIR)

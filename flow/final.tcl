@@ -4,7 +4,7 @@
 
 set build       $::env(BUILD_DIR)
 set final_dir   $::env(FINAL_DIR)
-set stage_input $build/5_7_clock_pins.odb
+set stage_input $build/5_8_sram_diodes.odb
 set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/finish_settings.tcl

@@ -29,13 +29,14 @@ CHECKS_TCL  := openroad -no_init -no_splash -exit -threads $(THREADS)
         check-clock-tree check-clock-tree-broken \
         check-scan check-scan-broken check-scan-sram-broken check-scan-test-mode-broken \
         check-scan-test-mode-fanout-broken \
-        check-floorplan check-floorplan-broken
+        check-floorplan check-floorplan-broken \
+        check-antenna-gds check-antenna-gds-broken
 
-checks: check-reset check-topmetal2 check-clock-tree check-scan check-floorplan
+checks: check-reset check-topmetal2 check-clock-tree check-scan check-floorplan check-antenna-gds
 
 checks-broken: check-reset-broken check-topmetal2-broken check-clock-tree-broken check-scan-broken \
                check-scan-sram-broken check-scan-test-mode-broken check-scan-test-mode-fanout-broken \
-               check-floorplan-broken
+               check-floorplan-broken check-antenna-gds-broken
 
 # ------------------------------------------------------------------
 # Control outputs after reset, four-state
@@ -201,3 +202,27 @@ check-scan-sram-broken:
 	$(EXPECT_FAIL) check-scan "words of $(SCAN_SRAM) changed during shift" -- \
 	    python3 scripts/check_scan.py --netlist $(SCAN_SRAM_BROKEN)/snowfinch_det.v --report $(SCAN_REPORT) \
 	    --work $(SCAN_SRAM_BROKEN)
+
+# ------------------------------------------------------------------
+# Antenna ratios in the GDS, SRAMs included
+# ------------------------------------------------------------------
+
+# The kit's deck takes over half an hour on the block, on THREADS.
+ANTENNA_GDS ?= $(FLOW_FINAL)/snowfinch_det.gds
+ANTENNA_DEF ?= $(FLOW_FINAL)/snowfinch_det.def
+ANTENNA_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+check-antenna-gds:
+	python3 scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --def $(ANTENNA_DEF) --lef $(ANTENNA_LEF) \
+	    --threads $(THREADS) --work $(CHECKS_DIR)/antenna_gds
+
+# Bad input: a gate under a Metal4 plate of 300 times its area, whose
+# diode joins the plate only through Metal5. The kit's deck passes it.
+ANTENNA_BROKEN := $(CHECKS_DIR)/antenna_gds_broken
+
+check-antenna-gds-broken:
+	rm -rf $(ANTENNA_BROKEN)
+	mkdir -p $(ANTENNA_BROKEN)
+	$(PYTHON_EXE) tests/antenna_gds_sample.py $(ANTENNA_BROKEN)/sample.gds
+	$(EXPECT_FAIL) check-antenna-gds "Ant.b_Metal4 ratio 303.8" -- \
+	    python3 scripts/check_antenna_gds.py --gds $(ANTENNA_BROKEN)/sample.gds --work $(ANTENNA_BROKEN)

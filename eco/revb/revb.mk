@@ -141,7 +141,8 @@ REVB_CHECKS      := $(BUILD_ROOT)/checks/revb
 REVB_CHECK_VARS  := CHECKS_DIR=$(REVB_CHECKS) FINAL_NETLIST=$(REVB_VIEWS)/snowfinch_det.v \
                     CLOCK_DB=$(REVB_DB) CLOCK_SPEF='$(REVB_VIEWS)/snowfinch_det_{corner}.spef' \
                     CLOCK_CONSTRAINTS=constraints/revb TOPMETAL_GDS=$(REVB_FINAL)/snowfinch_det.gds \
-                    TOPMETAL_DB=$(REVB_DB)
+                    TOPMETAL_DB=$(REVB_DB) ANTENNA_GDS=$(REVB_FINAL)/snowfinch_det.gds \
+                    ANTENNA_DEF=$(REVB_FINAL)/snowfinch_det.def
 
 # The command's status is kept, as for the base, so that the own checks
 # run whatever its verdict. As for the base, the command reads the
@@ -152,7 +153,7 @@ revb-signoff-run: $(REVB_FINAL)/snowfinch_det.gds
 	    echo $$? > $(REVB_SIGNOFF).status
 
 revb-checks:
-	$(MAKE) -f scripts/checks.mk -j 1 -k $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2
+	$(MAKE) -f scripts/checks.mk -j 1 -k $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2 check-antenna-gds
 
 # The same on revision B's views, with the status kept, for make signoff
 REVB_CHECKS_STATUS := $(REVB_CHECKS).status
@@ -160,7 +161,7 @@ OWN_CHECK_THREADS  ?= 2
 
 revb-checks-run: $(REVB_VIEW_FILES) $(REVB_FINAL)/snowfinch_det.gds
 	@mkdir -p $(dir $(REVB_CHECKS_STATUS))
-	$(MAKE) -f scripts/checks.mk -j 1 -k THREADS=$(OWN_CHECK_THREADS) $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2; \
+	$(MAKE) -f scripts/checks.mk -j 1 -k THREADS=$(OWN_CHECK_THREADS) $(REVB_CHECK_VARS) check-clock-tree check-scan check-reset check-topmetal2 check-antenna-gds; \
 	    echo $$? > $(REVB_CHECKS_STATUS)
 
 # Change count and frozen structures, from both sign-off reports

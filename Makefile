@@ -382,7 +382,7 @@ ci-flow: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_DB=$< CHECK_MODE=func $(OPENROAD) -log $(BUILD_DIR)/logs/check_flow.func.log scripts/check_flow.tcl
 	CHECK_DB=$< CHECK_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/check_flow.shift.log scripts/check_flow.tcl
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
-	$(MAKE) -f scripts/checks.mk check-antenna-gds-broken
+	$(MAKE) -f scripts/checks.mk BUILD_ROOT=$(BUILD_ROOT) check-antenna-gds-broken
 
 clean:
 	rm -rf $(BUILD_DIR) $(ORFS_WORK) $(FINAL_DIR) $(VIEWS_DIR)

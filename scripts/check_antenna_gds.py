@@ -164,6 +164,8 @@ def main():
     try:
         if not args.gds.is_file():
             raise Failure(f"missing GDS {args.gds}")
+        # klayout reads a relative report path from another folder
+        args.work = args.work.resolve()
         args.work.mkdir(parents=True, exist_ok=True)
         deck = strict_deck(args.work)
         report = run_deck(deck, args.gds.resolve(), args.top, args.work, args.threads)

@@ -12,7 +12,7 @@ else, the outline, the other pins, the clock tree, the cells and their
 places, the SRAMs and the power grid, is the same in both (revision B's
 frozen items in its sign-off run, run record "Revision B ECO"). The views
 and figures are of the layout of the mended RTL in ``make signoff`` at
-4e460a5 (run record "Closing the layout of the mended RTL").
+2c41083 (run record "Antenna diodes at the SRAM pins").
 
 Every figure below names the run that measured it. The function, ports and
 registers are specified in the interface document and the specification.
@@ -59,7 +59,7 @@ and SPEF loaded, because with several corners loaded the fast view takes the
 slow corner's clock-to-output delays and hides hold misses at the top. In
 the committed views the rising clock-to-output of ``llr_valid`` at the
 smallest load index reads 3.498, 2.193 and 1.453 ns at slow, typical and
-fast in the base, and 3.353, 2.119 and 1.423 ns in revision B (read from
+fast in the base, and 3.366, 2.127 and 1.427 ns in revision B (read from
 the Liberty files), so each view carries its own corner's delays. The
 Liberty views are of func mode (``scan_en`` and ``test_mode`` held at 0),
 with the port driving cells left out, since the model would otherwise count
@@ -140,18 +140,18 @@ since revision B does not touch the tree.
 
 The table gives the mean arrival from the clock pin, in ns, as sign-off
 measured it (figures ``clock_arrival_CLOCK_MODE_CORNER_ns``) in the two
-sign-off runs of ``make signoff`` at 4e460a5. Each
+sign-off runs of ``make signoff`` at 2c41083. Each
 register's latency is midway between its early and late arrival, with the
 5% derates of the constraints. Func and shift give the same figures.
 
 =========  ============  ===============  ===============  =============================
 Corner     Clock         Base (ns)        Revision B (ns)  Earliest to latest register
 =========  ============  ===============  ===============  =============================
-slow       ``core_clk``  2.190            2.190            2.049 to 2.592
+slow       ``core_clk``  2.190            2.190            2.048 to 2.589
 slow       ``ring_clk``  0.902            0.902            0.784 to 0.932
-typ        ``core_clk``  1.423            1.424            1.329 to 1.697
+typ        ``core_clk``  1.423            1.423            1.328 to 1.695
 typ        ``ring_clk``  0.579            0.579            0.500 to 0.598
-fast       ``core_clk``  0.993            0.993            0.919 to 1.213
+fast       ``core_clk``  0.993            0.993            0.919 to 1.212
 fast       ``ring_clk``  0.398            0.398            0.340 to 0.415
 =========  ============  ===============  ===============  =============================
 
@@ -162,8 +162,8 @@ views, one corner a session, and agrees with sign-off's to 0.001 ns. The
 earliest and latest registers of the last column are those of the base;
 revision B's differ by 0.001 ns at most. The SRAM clock pins are not
 registers and are not in the mean. The latest ``core_clk`` clock pin at
-the slow corner has 2.721 ns of insertion delay, and the skew over every
-register and SRAM clock pin is 0.574 ns (own clock-tree check of both
+the slow corner has 2.719 ns of insertion delay, and the skew over every
+register and SRAM clock pin is 0.583 ns (own clock-tree check of both
 revisions), within the specification's 3.0 ns and 0.6 ns.
 
 Port budgets
@@ -189,10 +189,10 @@ The constraints set these budgets in both modes; sign-off's limits require
 them in func mode and at least 3.3 ns for every port in shift mode, where
 the LLR port carries no data.
 
-Revision B's LLR ports had +1.794 ns of setup slack on the outputs
+Revision B's LLR ports had +1.793 ns of setup slack on the outputs
 (``llr_data[1]`` worst) and +0.863 ns on ``llr_ready`` at their budgets, in
 an OpenSTA session on revision B's slow SPEF view and func SDC view of
-4e460a5.
+2c41083.
 
 Supply
 ======
@@ -208,11 +208,11 @@ lines at least one of which is wider than 5.0 um, over a parallel run of
 more than 50 um, must stand at least 5.0 um apart.
 
 Sign-off measured the static IR drop with ideal supplies at the TopMetal1
-pins, at the block's power for the bench's workload: 148.33 mW for the
-base, of which 24.22 mW in the SRAMs and 32.01 mW in the clock tree, and
-148.38 mW for revision B. The worst drop was 0.134% (1.609 mV) on VDD and
-0.081% (0.975 mV) on VSS in the base, and 0.134% (1.609 mV) and 0.081% (0.976 mV) in revision B
-(sign-off runs of ``make signoff`` at 4e460a5). The limit is 2% per net. The top's own grid drop comes on
+pins, at the block's power for the bench's workload: 148.39 mW for the
+base, of which 24.23 mW in the SRAMs and 32.02 mW in the clock tree, and
+(revision B: its run had not ended). The worst drop was 0.134% (1.610 mV) on VDD and
+0.081% (0.974 mV) on VSS in the base, and revision B's run had not ended
+(sign-off runs of ``make signoff`` at 2c41083). The limit is 2% per net. The top's own grid drop comes on
 top of this, since the block's figure starts at its pins.
 
 Resets
@@ -267,19 +267,24 @@ chain of a hand-off netlist, and checks that the SRAMs keep their contents:
 it preloads all ten, writes 16 words each through the ports, shifts every
 chain and reads the words back, and it follows ``test_mode`` from its port
 to its loads. It passed on both revisions' hand-off netlists in ``make
-signoff`` at 4e460a5 (12 nets and 11 buffers to 26 loads, fanout at most 7).
+signoff`` at 2c41083 (12 nets and 11 buffers to 26 loads, fanout at most 7).
 
 Sign-off status
 ===============
 
 The views in ``views/`` and the figures of this document are of the layout
-of the mended RTL (``make signoff`` at 4e460a5, run record "Closing the
-layout of the mended RTL"). The base's sign-off run there ended SIGNOFF
-PASS with 29 checks, the kit's extra DRC rules included. Revision B's
-sign-off run on its ECO database ended SIGNOFF PASS with 30 checks, its 12
-frozen items of the base among them, and ``check-revb-changes`` found none
-of the base's 134,546 placed cells added or moved. Every own check of both
-revisions passed, and ``signoff/pending`` is empty. The layout of the RTL
+of the mended RTL with antenna diodes at the SRAM pins (``make signoff`` at
+2c41083, run record "Antenna diodes at the SRAM pins"). The base's
+sign-off run there ended SIGNOFF PASS with 29 checks, the kit's extra DRC
+rules included. Revision B's sign-off run on its ECO database of this layout had passed every check but drc, which had not ended, at this commit. Every own check of both revisions passed,
+``check-antenna-gds`` in a run of its own after a fix of the check
+(1e89c5a). That check stands in for sign-off's antenna check, which sees
+of an SRAM only the figures in its LEF, and ``signoff/pending`` lists this
+as a limit of the tool. It finds no gate over the antenna rule in either
+revision's GDS, and lists three gates between the limit of 200 and 220,
+which stand, the worst at 204.2 on Metal3 in ``metric_a1.sram``. The
+layout of 4e460a5 broke the rule at ``burst_buf1.sram`` (253.4 on Metal3)
+and must not be used. The layout of the RTL
 before c87d8b3, whose LLR port can hang after short bursts behind a stalled
 port and whose ring node forwards a stray word after a frame for another
 node, and its release 1.0 must not be used. The mended design has no

@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+2c41083    make signoff, base sign-off    +0.068    0            +0.085    n/a       0      1,755,323   Antenna diodes at the SRAM pins
 4e460a5    make signoff, base sign-off    +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
 4e460a5    make signoff, revB sign-off    +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
 3c1fdf2    base sign-off, clocks fail     +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
@@ -120,6 +121,14 @@ ten SRAMs, and synthesis (6 minutes, mostly one thread) set the time. The clean-
 and a release run on 3. The clean-clone CI run of ba55886 (``.ci/run``, which
 sets an empty HOME) passed all six in 12.1 minutes (726
 s) alone on the machine, the first CI run measured idle.
+
+The row of 2c41083 is ``make clock_pins`` and then ``make signoff`` from
+an empty ``build/`` (12 threads), 3 hours 12 minutes to the base's GDS
+(run record "Antenna diodes at the SRAM pins"). The clean-clone CI run of
+1e89c5a (``.ci/run`` with an empty HOME) passed all six checks in 23
+minutes beside that run's base sign-off run. The CI run of 2c41083 failed
+its flow check, whose new antenna bad input found no report from klayout,
+the fault that 1e89c5a mends.
 
 The row of ab3b874 is ``make signoff`` run as one command in a clean clone
 (12 threads, 6 hours 5 minutes), which ended in SIGNOFF PASS with every own

@@ -210,8 +210,8 @@ more than 50 um, must stand at least 5.0 um apart.
 Sign-off measured the static IR drop with ideal supplies at the TopMetal1
 pins, at the block's power for the bench's workload: 148.39 mW for the
 base, of which 24.23 mW in the SRAMs and 32.02 mW in the clock tree, and
-(revision B: its run had not ended). The worst drop was 0.134% (1.610 mV) on VDD and
-0.081% (0.974 mV) on VSS in the base, and revision B's run had not ended
+148.44 mW for revision B. The worst drop was 0.134% (1.610 mV) on VDD and
+0.081% (0.974 mV) on VSS in the base, and 0.134% (1.610 mV) and 0.081% (0.976 mV) in revision B
 (sign-off runs of ``make signoff`` at 2c41083). The limit is 2% per net. The top's own grid drop comes on
 top of this, since the block's figure starts at its pins.
 
@@ -276,7 +276,7 @@ The views in ``views/`` and the figures of this document are of the layout
 of the mended RTL with antenna diodes at the SRAM pins (``make signoff`` at
 2c41083, run record "Antenna diodes at the SRAM pins"). The base's
 sign-off run there ended SIGNOFF PASS with 29 checks, the kit's extra DRC
-rules included. Revision B's sign-off run on its ECO database of this layout had passed every check but drc, which had not ended, at this commit. Every own check of both revisions passed,
+rules included. Revision B's sign-off run on its ECO database ended SIGNOFF PASS, 30 checks with the 12 frozen items of the base, setup slack +0.068 ns and hold slack +0.085 ns, and ``check-revb-changes`` found none of the base's 135,248 placed cells added or moved. Every own check of both revisions passed,
 ``check-antenna-gds`` in a run of its own after a fix of the check
 (1e89c5a). That check stands in for sign-off's antenna check, which sees
 of an SRAM only the figures in its LEF, and ``signoff/pending`` lists this

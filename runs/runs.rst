@@ -9,6 +9,7 @@ reached.
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
 Commit     Stage reached                  WNS (ns)  TNS (ns)     Hold      Overflow  DRC    Area (um2)  Record
 =========  =============================  ========  ===========  ========  ========  =====  ==========  ==========================
+2c41083    make signoff, revB sign-off    +0.068    0            +0.085    n/a       0      1,755,323   Antenna diodes at the SRAM pins
 2c41083    make signoff, base sign-off    +0.068    0            +0.085    n/a       0      1,755,323   Antenna diodes at the SRAM pins
 4e460a5    make signoff, base sign-off    +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL
 4e460a5    make signoff, revB sign-off    +0.068    0            +0.086    n/a       0      1,751,502   Closing the layout of the mended RTL

@@ -133,7 +133,18 @@ whether that gate is behind this pin was not traced. The CI run of 1e89c5a
 on a clean clone with an empty HOME passed all six checks in 23 minutes,
 beside the sign-off run.
 
-Revision B's ECO was built on the new base beside the base's sign-off run, and its own sign-off run had passed every check but drc, which had not ended, at this commit.
+Revision B's ECO ran on the new base database beside the base's sign-off
+run, and its own sign-off run followed from 19:15 to 20:48::
+
+   PASS  frozen       12 of 12 items passed, 601 s
+   PASS  drc          3 of 3 items passed, 4583 s
+   SIGNOFF PASS snowfinch_det_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   check-revb-changes PASS: 12 frozen items pass; added or moved: 0 of 135248 placed cells of the base, 0.000% (bound 2.0%)
+
+Its setup slack is +0.068 ns (0.067721) and its hold slack +0.085 ns.
+``make signoff`` returned 2, with "an own check of the base failed" and
+"an own check of revision B failed", both from the first runs of
+``check-antenna-gds`` above.
 
 5. Before and after
 ===================
